@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock tree, memory clocks and repair at two corners
+# cts.tcl : clock tree, memory clocks and repair
 # ============================================================================
 
 source flow/load.tcl
@@ -196,7 +196,7 @@ report_cts
 report_clock_latency -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-foreach corner $repair_corners {
+foreach corner [expr {[llength $repair_corners] > 1 ? $repair_corners : [sta::cmd_scene]}] {
     foreach clock [all_clocks] {
         set name [sta::get_name $clock]
         puts [format "Mean clock arrival of %s at %s: %.1f ps" $name $corner [mean_clock_arrival $name $corner]]
@@ -263,7 +263,7 @@ foreach {gate_name clock master} [concat $generated_clock_gates $generated_clock
     if {$gate eq "NULL"} {
         error "clock gate $gate_name not found"
     }
-    set corner [lindex $repair_corners 0]
+    set corner [sta::cmd_scene]
     set late [gate_lateness $clock $master $corner]
     set clock_pin [$gate findITerm CLK]
     set target [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise] - $late}]
@@ -301,7 +301,7 @@ if {[llength $generated_clock_gates]} {
     estimate_parasitics -placement
     foreach {gate_name clock master} $generated_clock_gates {
         puts [format "Registers of %s now %.1f ps behind those of %s" $clock \
-            [gate_lateness $clock $master [lindex $repair_corners 0]] $master]
+            [gate_lateness $clock $master [sta::cmd_scene]] $master]
     }
 }
 
@@ -333,6 +333,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 write_checkpoint 4_1_cts

@@ -74,6 +74,10 @@ openroad_stage = $(call run,$(1),openroad -no_init -exit $(2),$(3))
 # Back end, the same stages at both levels
 # ----------------------------------------------------------------------------
 
+# Levels whose clock-tree stage repairs setup at the slow corner alone and
+# then hold in a session of its own at the fast corner
+HOLD_SESSION_LEVELS := weaver_gc
+
 # $(call back_end,LEVEL,FOLDER,SDC FILES,GDS AND LEF OF HARDENED BLOCKS)
 define back_end
 $(2)/3_3_scan.stamp: FORCE | $(2)/3_2_place.odb
@@ -82,9 +86,10 @@ $(2)/3_3_scan.odb $(2)/$(1).scan_chains.txt &: $(2)/3_3_scan.stamp
 	$$(call openroad_stage,$(1),flow/scan.tcl,$(2)/3_3_scan.log)
 
 $(2)/4_1_cts.stamp: FORCE | $(2)/3_3_scan.odb
-	$$(call stamp,$(2)/3_3_scan.odb flow/cts.tcl $$(FLOW_COMMON) flow/settings/$(1).tcl $(3))
+	$$(call stamp,$(2)/3_3_scan.odb flow/cts.tcl $$(if $$(filter $(1),$$(HOLD_SESSION_LEVELS)),flow/hold.tcl) $$(FLOW_COMMON) flow/settings/$(1).tcl $(3))
 $(2)/4_1_cts.odb: $(2)/4_1_cts.stamp
 	$$(call openroad_stage,$(1),flow/cts.tcl,$(2)/4_1_cts.log)
+	$$(if $$(filter $(1),$$(HOLD_SESSION_LEVELS)),$$(call run,$(1),env FLOW_HOLD_STAGE=4_1_cts openroad -no_init -exit flow/hold.tcl,$(2)/4_1_hold.log))
 
 $(2)/5_1_global_route.stamp: FORCE | $(2)/4_1_cts.odb
 	$$(call stamp,$(2)/4_1_cts.odb flow/global_route.tcl $$(FLOW_COMMON) flow/settings/$(1).tcl $(3))

@@ -91,6 +91,7 @@ set memory_clock_advance 60.0
 set macro_detours      1
 set route_iterations   20
 set route_repair       1
+set route_timing_repair 1
 set route_adjustment   0.25
 set clock_layers       {M2 M5}
 set fill_cells {

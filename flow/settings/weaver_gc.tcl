@@ -18,7 +18,9 @@ set clock_gate_min_flops 4
 set die_margin       {2.160 2.160 2.160 2.160}
 set west_width       60.048
 set bank_channel     8.208
-set north_band       34.560
+# The band carries the top's logic and most east-west wires; 34.56 um left
+# 832 of global route's overflow in it (runs/r07), 47.52 um none.
+set north_band       47.520
 set east_width       4.320
 set macro_halo       2.0
 set staging_lift     10.8
@@ -80,7 +82,9 @@ set bump_extra_masters {fakeram7_64x256}
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density   0.55
+# The port slices and staging logic gather near the middle of the band, so
+# a low target spreads them before their wires crowd M2 and M4.
+set place_density   0.40
 set setup_margin    0.0
 
 # Registers, box {x0 y0 x1 y1} in um, fan-in depth: the L2 arbiter sits
@@ -113,7 +117,10 @@ set clock_tree_options {}
 # Gate, generated clock, master clock
 set generated_clock_gates {u_ctrl_clock_gate.u_icg clk_ctrl clk_core}
 set clock_wire_layer   M5
-set repair_corners     {SS FF}
+# Setup is repaired at SS and hold at FF, each corner in a session of its
+# own (hold.tcl), since the generated clock's latency mixes the corners.
+set repair_corners     {SS}
+set hold_corner        FF
 set hold_margin        6.0
 set eco_repair         0
 set memory_clock_advance 0.0
@@ -125,13 +132,20 @@ set memory_clock_advance 0.0
 # M6 and M7 pass over the partitions and the staging macros, so no net is
 # led round them by buffers.
 set macro_detours      0
-# Ten rounds leave the remaining overflow to the detailed router, and the
-# top is not repaired on the route: its port and clock misses need floorplan
-# and clock-tree work first.
+# Ten rounds leave the remaining overflow to the detailed router. Slew and
+# capacitance are repaired on the route's parasitics, but not timing: the
+# buses between the west end and the far banks miss by more than sizing
+# and buffering can recover (repair ran for half an hour without gain), and
+# hold repair with the route kept up to date took a reroute per buffer.
 set route_iterations   10
-set route_repair       0
+set route_repair       1
+set route_timing_repair 0
+# Cell, delay of one at SS (ps), hold slack kept at SS (ps), most buffers
+set partition_clock_buffer {BUFx12_ASAP7_75t_L 24.0 60.0 16}
 set route_adjustment   0.25
-set clock_layers       {M2 M7}
+# Clock wires stay on M4 and above, near the M5 wire model of the tree
+# builder; on M2 and M3 single hops of the register tree read 150 ps.
+set clock_layers       {M4 M7}
 set fill_cells {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
