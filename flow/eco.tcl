@@ -1,113 +1,58 @@
 # ============================================================================
-# eco.tcl : hold and setup repair on the routed database
+# eco.tcl : timing ECO on the routed database
 # ============================================================================
 
 source flow/load.tcl
-read_views $repair_corners
-read_checkpoint 5_2_route
-set ::clock_tree_built 1
-read_constraints
-lassign $routing_layers bottom_layer top_layer
-set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
-
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-
-proc extract_all {} {
-    global repair_corners platform_dir
-    foreach corner $repair_corners {
-        define_process_corner -ext_model_index 0 $corner
-    }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
 
 # A level with eco_repair 0 keeps its routed database as it is.
 if {!$eco_repair} {
+    read_views
+    read_checkpoint 5_2_route
     write_checkpoint 5_3_eco
     exit
 }
 
-extract_all
-report_stage 5_3_eco_before
+# Every step below is an OpenROAD session of its own with one corner
+# loaded. With the slow and the fast corner in one session the clock
+# latencies of the two mix, and repair then works on misses that sign-off
+# does not see.
+proc session {script args} {
+    puts "eco: $script $args"
+    set start [clock seconds]
+    exec env {*}$args openroad -no_init -exit flow/$script >@ stdout 2>@ stderr
+    puts "eco: $script took [expr {[clock seconds] - $start}] s"
+}
+
+# ----------------------------------------------------------------------------
+# Routed database as it stands
+# ----------------------------------------------------------------------------
+
+session eco_extract.tcl FLOW_ECO_STAGE=5_2_route
+session eco_survey.tcl FLOW_CORNER=FF FLOW_TEST_PINS=held
+session eco_survey.tcl FLOW_CORNER=FF FLOW_TEST_PINS=free
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells may move. An incremental detailed route of the
-# touched nets left the rest of the wiring broken on this database, so the
-# whole level is routed again on its unchanged placement.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-# The test pins' nets are under case analysis, which repair_design skips,
-# so they are freed for it; hold is repaired with them free as well, so
-# that the scan-in pins are seen.
-restrict_cells 1
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-read_constraints
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+session eco_setup.tcl FLOW_CORNER=SS
+session eco_hold.tcl FLOW_CORNER=FF
+session eco_route.tcl
 
-# The second route moves slack by a few ps, so hold gets 4 ps more margin.
-allow_hold_cells
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin [expr {$hold_margin + 4.0}] -setup_margin 0 -verbose
-
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        incr changed
-    }
-}
-puts "ECO changed $changed cells"
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
+# The new wiring moves hold by up to 25 ps and slew by tens of ps, so the
+# routed database is timed again and its misses are mended without
+# touching a wire.
+session eco_extract.tcl FLOW_ECO_STAGE=5_3_eco_routed
+session eco_swap.tcl FLOW_CORNER=SS
+session eco_swap.tcl FLOW_CORNER=FF
 
 # ----------------------------------------------------------------------------
-# Fill and route
+# Result
 # ----------------------------------------------------------------------------
 
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-
-filler_placement [fill_masters $fill_cells]
-check_placement -verbose
-
-# The same route settings as the global route stage
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-set_global_routing_layer_adjustment M2-M5 $route_adjustment
-if {$top_layer ne "M5"} {
-    set_global_routing_layer_adjustment M6-$top_layer 0.0
-}
-global_route -allow_congestion -verbose -congestion_iterations 20 \
-    -congestion_report_file $build/5_3_eco_congestion.rpt
-detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
-global_connect
-
-# Extraction drops the router's patches, so the database is written first.
-write_checkpoint 5_3_eco
-extract_all
-report_stage 5_3_eco
+# The functional constraints serve BIST mode as well. With test_mode held
+# at 1 this timer stops the clocks at the clock gates, so shift mode is left
+# to sign-off.
+session eco_extract.tcl FLOW_ECO_STAGE=5_3_eco
+session eco_report.tcl FLOW_CORNER=SS
+session eco_report.tcl FLOW_CORNER=FF

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_image.tcl : small picture of a placed level
+# layout_image.tcl : small picture of a placed or routed level
 # ============================================================================
 
 source flow/load.tcl
@@ -10,6 +10,18 @@ read_checkpoint $::env(FLOW_STAGE)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# At the top's size the cells are too small to draw, so its picture shows
+# the named routing layers instead.
+if {[info exists ::env(FLOW_IMAGE_LAYERS)]} {
+    foreach layer $::env(FLOW_IMAGE_LAYERS) {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+}
 
 set die [[ord::get_db_block] getDieArea]
 save_image -width $::env(FLOW_IMAGE_WIDTH) \

@@ -101,8 +101,9 @@ $(2)/5_2_route.stamp: FORCE | $(2)/5_1_global_route.odb
 $(2)/5_2_route.odb: $(2)/5_2_route.stamp
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,$(2)/5_2_route.log)
 
+# The ECO runs as several sessions, one script each.
 $(2)/5_3_eco.stamp: FORCE | $(2)/5_2_route.odb
-	$$(call stamp,$(2)/5_2_route.odb flow/eco.tcl $$(FLOW_COMMON) flow/settings/$(1).tcl $(3))
+	$$(call stamp,$(2)/5_2_route.odb $$(sort $$(wildcard flow/eco*.tcl)) $$(FLOW_COMMON) flow/settings/$(1).tcl $(3))
 $(2)/5_3_eco.odb: $(2)/5_3_eco.stamp
 	$$(call openroad_stage,$(1),flow/eco.tcl,$(2)/5_3_eco.log)
 

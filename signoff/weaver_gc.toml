@@ -124,6 +124,25 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_core flops to clk_ctrl flops or back: each holds the launching flop's bit for half a cycle so that skew between the two trees cannot break shift hold"
 
+[[allow]]
+what   = "constant_output"
+names  = ["csr_bresp*", "csr_rresp*"]
+reason = "the control port accepts every access, so both response codes are always OKAY (2'b00)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]",
+          "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]",
+          "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]",
+          "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]",
+          "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+          "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]",
+          "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+          "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+          "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[1]", "csr_wstrb[2]",
+          "csr_wstrb[3]"]
+reason = "registers are whole 32-bit words: the byte address bits are ignored, and the command register reads only wdata[1:0] under wstrb[0]"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -137,3 +156,10 @@ reason = "each reset port is synchronized before it reaches any register"
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "test pins are held for a whole test session"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in"]
+modes  = ["func", "bist"]
+reason = "the partitions' scan-in pins select nothing while scan_en is low in func and bist; in shift they are timed as data against the shift clock"

@@ -81,8 +81,30 @@ set generated_clock_gates {}
 set clock_wire_layer   M5
 set repair_corners     {SS FF}
 set hold_margin        6.0
-set eco_repair         0
 set memory_clock_advance 60.0
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Margins in ps. A hold cell is removed or made smaller only where the fast
+# corner keeps eco_removal_margin of hold, and repair ahead of the route
+# leaves eco_hold_margin and eco_slew_margin, because the ECO routes every
+# net again. Misses that the new wiring still leaves are mended by swapping
+# threshold flavours, which keeps every wire (eco_swap_margin).
+set eco_repair           1
+set eco_setup_margin     12.0
+set eco_removal_margin   10.0
+set eco_hold_margin      8.0
+set eco_slew_margin      100.0
+set eco_swap_margin      1.0
+set eco_swap_setup_slack 40.0
+
+# A net over the slew limit at more loads than eco_split_loads is split
+# into groups no wider than eco_split_span (um), each with its own buffer.
+set eco_split_loads      8
+set eco_split_span       12.0
+set eco_split_buffer     BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -1,0 +1,103 @@
+# ============================================================================
+# eco_route.tcl : legalize and route the ECO changes
+# ============================================================================
+
+source flow/load.tcl
+read_views
+read_checkpoint 5_3_eco_hold
+lassign $routing_layers bottom_layer top_layer
+set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Changes against the routed database
+# ----------------------------------------------------------------------------
+
+set routed [dict create]
+set channel [open $build/5_3_eco_cells.tsv]
+foreach line [split [read $channel] \n] {
+    if {$line ne ""} {
+        dict set routed {*}[split $line \t]
+    }
+}
+close $channel
+
+# New and resized cells
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [dict get $routed $name] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+    }
+}
+puts "ECO changed [dict size $changed] cells"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+filler_placement [fill_masters $fill_cells]
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Every net is routed again on the settings of the global route stage.
+# Rerouting only the changed nets stopped with DRT-1231 on this database,
+# since the router then also took up nets that were left alone and found a
+# scan enable pin with no access point. An incremental global route kept
+# the old guides but gave the nets of new cells none, and the detailed
+# router left those unrouted.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set_global_routing_layer_adjustment M2-M5 $route_adjustment
+if {$top_layer ne "M5"} {
+    set_global_routing_layer_adjustment M6-$top_layer 0.0
+}
+global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
+    -congestion_report_file $build/5_3_eco_congestion.rpt
+detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $build/5_3_eco_antennas.rpt
+
+set open_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr open_nets
+        if {$open_nets <= 10} {
+            puts "Unrouted net [$net getName]"
+        }
+    }
+}
+if {$open_nets} {
+    error "$open_nets nets are not routed"
+}
+if {[file size $build/5_3_eco_drc.rpt]} {
+    error "the router left violations in $build/5_3_eco_drc.rpt"
+}
+
+write_checkpoint 5_3_eco_routed
