@@ -78,11 +78,11 @@ R8   medium   An L2 beat write, a fill-write read at its   L2 writes take priori
                                                            that L2 writes cannot make it miss.
                                                            Assertions allow one access per macro per
                                                            cycle and check every deadline.
-R9   high     The plan counted the north band's M6 tracks  The north band grows to about 30 um with   First top-level global     open
+R9   high     The plan counted the north band's M6 tracks  The north band grows to about 30 um with   First top-level global     passes
               twice and kept none for power via stacks,    its M4 left to local wiring, and the       route (congestion map and
               while 1,505 signals cross the middle of the  budget is 70% of the M6 tracks left after  overflow)
               strip over 1,875 tracks.                     stack rows, about 1,600.
-R10  medium   With bumps as point sources the top's drop   The split is 0.5% in a partition and 2.5%  IR runs at both levels in  not run
+R10  medium   With bumps as point sources the top's drop   The split is 0.5% in a partition and 2.5%  IR runs at both levels in  passes
               came to about 2.1% over the banks and 3.3%   in the top. Bumps are modelled over their  func and bist
               at the staging macros against its 2.0%,      pad area, extra bumps sit over the staging
               while a partition used about 0.2% of its     macros, and IR runs in func and bist.
@@ -90,7 +90,7 @@ R10  medium   With bumps as point sources the top's drop   The split is 0.5% in 
 R11  low      The fill operation needs its entry's line    An entry's line address is fixed while the +test=merge, +test=random, passes
               address at A and T, but the directory was to entry is open and may be read at A.        pipeline model (make
               be read only at C.                           Directory state stays at C.                model)
-R12  low      At a queue depth of 6 a partition holds      10 chains per partition and 8 in the top,  Scan chain check, shift    not run
+R12  low      At a queue depth of 6 a partition holds      10 chains per partition and 8 in the top,  Scan chain check, shift    passes
               about 5,900 flops, so 8 chains would hold    each at most 800 flops and about 600       simulation
               about 740 each, over the planned 700.        planned.
 C1   high     Quiescing checked only the banks' idle       Quiescing waits for empty skid buffers and +test=modes (invalidation  passes

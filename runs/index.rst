@@ -15,31 +15,36 @@ record. Timing is at SS in ``func`` mode with 5% derates and 28 ps setup
 uncertainty, with ideal clocks up to placement. A dash marks a figure the run
 did not produce.
 
-===== ============ ============ ============== ========= ========= ========= ======== ===== ==========
-Run   Level        RTL commit   Stage reached  WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cell area
-===== ============ ============ ============== ========= ========= ========= ======== ===== ==========
-r01   weaver_bank  before       placed         +95.6     0.0       +3.4      \-       \-    3,066 um2
+===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
+Run   Level        RTL commit   Stage reached  WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC     Cell area
+===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
+r01   weaver_bank  before       placed         +95.6     0.0       +3.4      \-       \-      3,066 um2
                    964a7b9
-r01   weaver_gc    before       placed,        -451.7    -113.6    +4.6      stopped  \-    4,801 um2
+r01   weaver_gc    before       placed,        -451.7    -113.6    +4.6      stopped  \-      4,801 um2
                    964a7b9      route stopped
-r02   both         964a7b9      simulation     \-        \-        \-        \-       \-    \-
-r03   weaver_gc    07ac16a      mutants        \-        \-        \-        \-       \-    \-
-r04   weaver_bank  ced08ac      placed         +93.5     0.0       +3.4      \-       \-    3,480 um2
-r04   weaver_gc    ced08ac      placed         -131.1    -2.4      +4.3      \-       \-    4,114 um2
-r04   weaver_gc    ced08ac      global route   -233.9    -53.8     +6.2      0        \-    4,114 um2
-r05   weaver_gc    884559b      placed         -2.7      -0.05     +4.5      \-       \-    4,375 um2
-r06   weaver_bank  884559b      scan           +3.1      0.0       +9.6      \-       \-    \-
-r06   weaver_bank  884559b      clock tree     -24.5     -0.51     -0.7      \-       \-    4,739 um2
-r06   weaver_bank  884559b      global route   -207.0    -37.0     -141.4    10,202   \-    \-
-r06   weaver_gc    884559b      clock tree     -718.1    -71.6     -576.0    \-       \-    5,954 um2
+r02   both         964a7b9      simulation     \-        \-        \-        \-       \-      \-
+r03   weaver_gc    07ac16a      mutants        \-        \-        \-        \-       \-      \-
+r04   weaver_bank  ced08ac      placed         +93.5     0.0       +3.4      \-       \-      3,480 um2
+r04   weaver_gc    ced08ac      placed         -131.1    -2.4      +4.3      \-       \-      4,114 um2
+r04   weaver_gc    ced08ac      global route   -233.9    -53.8     +6.2      0        \-      4,114 um2
+r05   weaver_gc    884559b      placed         -2.7      -0.05     +4.5      \-       \-      4,375 um2
+r06   weaver_bank  884559b      scan           +3.1      0.0       +9.6      \-       \-      \-
+r06   weaver_bank  884559b      clock tree     -24.5     -0.51     -0.7      \-       \-      4,739 um2
+r06   weaver_bank  884559b      global route   -207.0    -37.0     -141.4    10,202   \-      \-
+r06   weaver_gc    884559b      clock tree     -718.1    -71.6     -576.0    \-       \-      5,954 um2
                                 (trial)
-r07   weaver_bank  884559b      global route   -38.1     -2.17     -16.5     0        \-    4,797 um2
-r07   weaver_bank  884559b      sign-off run,  -23.5     -0.93     -0.3      0        0     4,859 um2
+r07   weaver_bank  884559b      global route   -38.1     -2.17     -16.5     0        \-      4,797 um2
+r07   weaver_bank  884559b      sign-off run,  -23.5     -0.93     -0.3      0        0       4,859 um2
                                 routed
-r07   weaver_gc    884559b      placed         -10.0     -0.03     +4.4      \-       \-    4,472 um2
-r07   weaver_gc    884559b      clock tree     -137.6    -32.2     \-        \-       \-    6,031 um2
-r07   weaver_gc    884559b      global route   \-        \-        \-        879      \-    6,031 um2
-===== ============ ============ ============== ========= ========= ========= ======== ===== ==========
+r07   weaver_gc    884559b      placed         -10.0     -0.03     +4.4      \-       \-      4,472 um2
+r07   weaver_gc    884559b      clock tree     -137.6    -32.2     \-        \-       \-      6,031 um2
+r07   weaver_gc    884559b      global route   \-        \-        \-        879      \-      6,031 um2
+r08   weaver_bank  884559b      sign-off run,  +2.5      0.0       +1.4      0        0       4,888 um2
+                                ECO
+r08   weaver_gc    884559b      global route   -240.3    -117.6    -16.4     0        \-      6,148 um2
+r08   weaver_gc    884559b      sign-off run,  -235.4    -121.9    -100.9    0        55,881   6,148 um2
+                                routed
+===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
 =========
@@ -51,3 +56,4 @@ r07   weaver_gc    884559b      global route   \-        \-        \-        879
 - r05_top_placement_closed.rst: the top placed within 5% of the period
 - r06_back_end_first_pass.rst: first pass of scan, clock trees and routing
 - r07_bank_routed.rst: the bank routed with a whole sign-off run, the top on its views
+- r08_top_routed.rst: the top routed to GDS with a whole sign-off run, the bank closed by ECO

@@ -6,14 +6,13 @@ misses to the same line into one L2 read, and multicasts each fill to every
 waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
-bank is routed to GDS with no routing or DRC marker, and its whole sign-off
-run leaves only setup (-23.5 ps), one hold pin (-0.3 ps) and test-enable
-transitions open. The top is placed and globally routed on the bank's
-views, with large timing misses and a north band whose wiring overflows, and
-has no detailed route or sign-off run yet. The RTL is frozen at commit
-`884559b`.
+bank partition is signed off (SIGNOFF PASS) after a scripted ECO on its
+routed database (setup +2.5 ps at SS, hold +1.4 ps at FF). The top is routed to GDS with no routing marker and has a whole
+sign-off run, which leaves setup (-235.4 ps), hold (-100.9 ps), clock skew,
+transitions and two DRC rules open (`signoff/pending`, runs/r08). The RTL is
+frozen at commit `884559b`.
 
-![Placed top level](runs/weaver_gc_place.png)
+![Routed top level, M6 and M7](runs/weaver_gc_routed_m6_m7.png)
 
 ## Targets and results
 
@@ -26,20 +25,23 @@ the following table. Each figure names the run or commit that produced it.
 | Hit latency without contention | at most 14 cycles | 10 cycles | bench `+test=latency`, commit 884559b |
 | BIST of all 34 macros | at most 8,000 cycles | 5,204 cycles | bench `+test=bist`, commit 884559b |
 | Throughput under bank conflicts | reported | 884 to 965 lines per 1,000 cycles | bench `+test=random`, runs/r02 |
-| Bank setup at SS, routed, extracted | met in every mode | -23.5 ps in `func` and `bist` (104 endpoints, bank inputs), +5.7 ns in `shift` | `signoff run`, runs/r07 |
-| Bank hold, routed, extracted | met in every mode | -0.3 ps at FF on one scan-in pin, met at SS and TT | `signoff run`, runs/r07 |
-| Bank routing and DRC | no marker | 0 router markers, 0 DRC markers (17,931 markers of rules that stock blocks break too are not judged) | `signoff run`, runs/r07 |
-| Bank static IR drop | at most 0.5% | 0.35% (2.4 mV) at 53.5 mW, SRAM power an estimate | `signoff run`, runs/r07 |
-| Top setup at SS, placed, `func` | WNS at least -47 ps | -10.0 ps placed; about -140 ps after the clock tree | runs/r07 |
-| SLVT share per level | at most 25% | bank 0.4%, top 0.6% after the tree | runs/r07 |
-| Partition utilization | 53% | 52.7% routed (45.5% placed, sized for the routed cells) | `make signoff-targets` part for the bank, runs/r07 |
-| Channels between partitions | at most 12 um | 8.2 um | runs/r04 |
-| Scan chains | at most 800 flops | bank 10 of 638 or 639 (shift simulation passes), top 8 of 766 or 767 | runs/r07 |
-| Clock skew | at most 40 ps across both levels | bank alone 71.5 ps by sign-off's measure, registers on port paths within 38.1 ps of the mean; not measured across both levels | runs/r07 |
-| Cells | bank about 25,000, top about 17,000 | bank 30,383 routed (with 47,600 fill and decap cells); top 42,258 after its tree | runs/r07 |
+| Bank setup at SS, routed, extracted | met in every mode | +2.5 ps in `func` and `bist`, +5.7 ns in `shift` | `signoff run`, runs/r08 |
+| Bank hold, routed, extracted | met in every mode | +1.4 ps at FF, +7.7 ps at SS and TT | `signoff run`, runs/r08 |
+| Bank routing and DRC | no marker | 0 router markers, 0 DRC markers judged | `signoff run`, runs/r08 |
+| Bank static IR drop | at most 0.5% | 0.35% in `func`, 0.35% in `bist`, SRAM power an estimate | `signoff run`, `make signoff-ir`, runs/r08 |
+| Top setup at SS, routed, extracted | met in every mode | -235.4 ps in `func` and `bist` (1,795 endpoints); -329.8 ps flat across both levels on the r07 bank | `signoff run`, `make signoff-flat`, runs/r08 |
+| Top hold, routed, extracted | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -81.8 ps flat at FF on the r07 bank | `signoff run`, runs/r08 |
+| Top routing and DRC | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
+| Die | 5:1 strip | 739.6 x 183.6 um (4.0:1) | runs/r08 |
+| SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
+| Partition utilization | 53% | 52.9% routed | runs/r08 |
+| Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
+| Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of 766 or 767; shift simulation passes through all 48 chains (31,659 flops) | `make signoff-scan`, runs/r08 |
+| Clock skew | at most 40 ps across both levels | 370.9 ps flat (insertion 900.6 to 1,271.6 ps at SS); banks alone 73.1 ps | `make signoff-skew`, runs/r08 |
+| Cells | bank about 25,000, top about 17,000 | bank 30,748 routed, top 43,478 routed (without fill) | runs/r08 |
 | Line and branch coverage | at least 90% | lines 99.7%, branches 99.6% | `make coverage`, commit 1fc2e17 |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top not run on a routed database (estimate on a placed top 7.3%, see runs/r07) | runs/r07 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: every check passes except `slack` and `electrical`, which stand in `signoff/pending`; top: no whole run | runs/r07, `signoff/pending` |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 23 checks passed, `slack`, `clocks`, `electrical` and `drc` open, `macros` and `levels` failed (section 5 of runs/r08) | runs/r08, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -91,43 +93,46 @@ flat timing of both levels with stitched extracted parasitics in `func`,
 levels, a scan shift simulation through every chain, a four-state reset
 simulation of the control outputs, and the SLVT share, partition utilization
 and channel widths. Each was seen to fail on a broken input
-(`make signoff-selftest`). On the routed bank the scan shift simulation
-(10 chains, 6,382 flops) and the bank's targets (utilization 52.7%, SLVT
-0.4%) pass; the checks across both levels have not run, since the top has
-no whole sign-off run yet.
+(`make signoff-selftest`). On the routed levels of runs/r08 the scan shift
+simulation (48 chains, 31,659 flops), the reset simulation and the
+floorplan targets pass, while flat timing (setup -329.8 ps at SS, hold
+-81.8 ps at FF) and clock skew across both levels (370.9 ps) fail.
 
 ## Status
 
 The RTL is frozen at commit `884559b`. Since then an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
-commit. The sign-off runs of this session called for none: the `rtl` check's
-misses came from synthesis renaming array words, fixed in `flow/synth.tcl`.
+commit. No RTL change was made after the freeze.
 
 Closed: the specification, the interface and the review table; both Murphi
 models; the RTL at full size with queue depth 6; the testbench with eleven
 passing runs, 99.7% line and 99.6% branch coverage and 27 of 30 mutants
 caught; constraints for all three modes at both levels; the bank partition
-from synthesis to GDS with no routing or DRC marker, equivalent to the RTL,
-its gate-level runs, power, IR drop, clocks and LVS passing at sign-off.
+from synthesis to GDS, signed off with SIGNOFF PASS (27 checks, runs/r08); the top level routed to GDS with
+no router marker, LVS, equivalence, gate-level runs, power and IR drop
+passing at sign-off.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Bank setup (-23.5 ps at SS on inputs into the input slots) and one hold
-  pin (-0.3 ps at FF), and the transition on the clock gates' test-enable
-  pins (406 ps against 320 ps). A trial of the flow's ECO stage, which
-  reroutes the whole bank, made sign-off's setup worse (-52.7 ps), since
-  its repair reads both corners in one session; it stays off (runs/r07).
-- The top level: its clock tree leaves about -140 ps of setup and large hold
-  misses (input ports, the control reset synchronizer), and its flow times
-  both corners in one session, which misreads the generated clock's latency.
-  Global route leaves 879 overflow, 832 of it in the north band, and
-  detailed routing did not converge (14,873 markers after three passes), so
-  the north band must grow (review finding R9). There is no GDS of the top,
-  no whole sign-off run, flat timing, skew across both levels or IR drop on
-  a routed database. The estimate on a placed top read 7.3% drop against
-  2.5%.
-- The die is 740 x 171 um (4.3:1) against the 5:1 strip of the
-  requirements, since the bank grew to 131.8 um so that it routes at 53%.
+- Top timing. The buses from the staging unit and the port slices at the
+  west end reach `u_bank3` and `u_bank2` 400 to 550 um away in one cycle
+  and miss setup by up to 235.4 ps; `l2_fill_data` inputs and the top's
+  reset fan-out miss by about 200 ps. These need pipeline stages or
+  placement that the frozen RTL and floorplan do not give, and the route
+  repair could not recover them. Hold misses by 100.9 ps at FF on
+  `l2_fill_data` into `u_staging.port_data`, whose clock comes 250 ps after
+  the mean. No ECO was run on the routed top.
+- The top's clock tree has 861 to 1,272 ps of insertion and 370.9 ps of
+  skew across both levels against 40 ps; ports' registers sit up to
+  284.6 ps from the mean.
+- 194 pins of the top exceed the transition limit after detailed route
+  (worst 770 ps), and DRC finds 54,473 M5.AUX.3 and 1,408 M4.W.3 markers
+  at the top that the bank alone does not show; neither is diagnosed.
+- The top's database holds the bank abstract from before the bank's ECO,
+  without the RVT implant obstructions that the ECO added (`macros`).
+- The die is 739.6 x 183.6 um (4.0:1) against the 5:1 strip of the
+  requirements, since the bank is 131.8 um tall so that it routes at 53%
+  and the north band grew to 47.5 um so that the top routes.
 - The Murphi protocol model found that one core withholding credits while it
   has many misses outstanding can hold most staging slots (doc/models.rst,
   case M2). No limit on a core's outstanding lines is specified yet.
