@@ -221,18 +221,18 @@ stage inserted no longer cover it after routing.
 
 The project's own checks were run on both routed levels (``make
 signoff-flat signoff-skew signoff-scan signoff-reset-x signoff-targets``),
-with the netlists and parasitics that sign-off extracted in its first run
-on the routed top and the r07 bank.
+with the netlists and parasitics that the two recorded sign-off runs
+extracted.
 
 ==================== ====== ================================================
 Check                Result Figures
 ==================== ====== ================================================
-Flat timing          fail   ``func`` and ``bist``: setup -329.8 ps at SS,
-                            hold -81.8 ps at FF; ``shift``: setup +4.67 ns,
-                            hold -81.0 ps at FF
+Flat timing          fail   ``func`` and ``bist``: setup -307.7 ps at SS,
+                            hold -82.7 ps at FF; ``shift``: setup +4.67 ns,
+                            hold -81.8 ps at FF
 Clock skew           fail   370.9 ps between registers (limit 40 ps);
                             insertion 900.6 to 1,271.6 ps at SS, mean
-                            1,004 ps; each bank 73.1 ps
+                            1,002.6 ps; each bank 73.9 ps
 Scan shift           pass   48 chains, 31,659 flops, 1,534 shift cycles
 Reset to known state pass   9 control outputs at both levels
 Floorplan targets    pass   SLVT 0.8% at the top, channels 8.2 um
@@ -256,6 +256,4 @@ bank copy counts with the 53.6 mW of its own whole run in ``func``.
   ``macros`` check.
 - No ECO was run on the routed top: a whole reroute of the top takes about
   50 minutes at 10 threads.
-- Flat timing and skew ran on the r07 bank's extraction, before the bank's
-  ECO; they were not repeated on the final bank.
 - The die is 4.0:1 against the 5:1 strip of the requirements.

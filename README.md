@@ -29,15 +29,15 @@ the following table. Each figure names the run or commit that produced it.
 | Bank hold, routed, extracted | met in every mode | +1.4 ps at FF, +7.7 ps at SS and TT | `signoff run`, runs/r08 |
 | Bank routing and DRC | no marker | 0 router markers, 0 DRC markers judged | `signoff run`, runs/r08 |
 | Bank static IR drop | at most 0.5% | 0.35% in `func`, 0.35% in `bist`, SRAM power an estimate | `signoff run`, `make signoff-ir`, runs/r08 |
-| Top setup at SS, routed, extracted | met in every mode | -235.4 ps in `func` and `bist` (1,795 endpoints); -329.8 ps flat across both levels on the r07 bank | `signoff run`, `make signoff-flat`, runs/r08 |
-| Top hold, routed, extracted | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -81.8 ps flat at FF on the r07 bank | `signoff run`, runs/r08 |
+| Top setup at SS, routed, extracted | met in every mode | -235.4 ps in `func` and `bist` (1,795 endpoints); -307.7 ps flat across both levels | `signoff run`, `make signoff-flat`, runs/r08 |
+| Top hold, routed, extracted | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -82.7 ps flat at FF | `signoff run`, runs/r08 |
 | Top routing and DRC | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
 | Die | 5:1 strip | 739.6 x 183.6 um (4.0:1) | runs/r08 |
 | SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
 | Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of 766 or 767; shift simulation passes through all 48 chains (31,659 flops) | `make signoff-scan`, runs/r08 |
-| Clock skew | at most 40 ps across both levels | 370.9 ps flat (insertion 900.6 to 1,271.6 ps at SS); banks alone 73.1 ps | `make signoff-skew`, runs/r08 |
+| Clock skew | at most 40 ps across both levels | 370.9 ps flat (insertion 900.6 to 1,271.6 ps at SS); banks alone 73.9 ps | `make signoff-skew`, runs/r08 |
 | Cells | bank about 25,000, top about 17,000 | bank 30,748 routed, top 43,478 routed (without fill) | runs/r08 |
 | Line and branch coverage | at least 90% | lines 99.7%, branches 99.6% | `make coverage`, commit 1fc2e17 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
@@ -95,8 +95,8 @@ simulation of the control outputs, and the SLVT share, partition utilization
 and channel widths. Each was seen to fail on a broken input
 (`make signoff-selftest`). On the routed levels of runs/r08 the scan shift
 simulation (48 chains, 31,659 flops), the reset simulation and the
-floorplan targets pass, while flat timing (setup -329.8 ps at SS, hold
--81.8 ps at FF) and clock skew across both levels (370.9 ps) fail.
+floorplan targets pass, while flat timing (setup -307.7 ps at SS, hold
+-82.7 ps at FF) and clock skew across both levels (370.9 ps) fail.
 
 ## Status
 
