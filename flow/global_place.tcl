@@ -299,6 +299,130 @@ if {[info exists port_register_groups]} {
     puts "Port registers: moved $moved cells to their pins"
 }
 
+# ----------------------------------------------------------------------------
+# Bus chains
+# ----------------------------------------------------------------------------
+
+# The placer's buffers stay where it left them when the guides above move
+# their loads, so a bank's beat bit to the eight slices crossed the strip
+# three or four times (2,322 nets over the middle of the strip against
+# 1,614 signals, runs/r17). A level that gives bus_chain_span takes the
+# repair buffers off every net of a few loads spread wider than that, and
+# rebuilds it as one chain each way from its driver, a buffer at each
+# group of loads driving that group and the rest of the chain.
+proc is_repair_buffer {inst} {
+    return [regexp {^(wire|place|max_length|load_slew)[0-9]+$} [$inst getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Loads below a net and the repair buffers on the way, as {loads buffers}
+proc buffer_tree {net} {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_repair_buffer $inst]} {
+            lappend loads $iterm
+            continue
+        }
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lassign [buffer_tree [$output getNet]] below_loads below_buffers
+                lappend loads {*}$below_loads
+                lappend buffers {*}$below_buffers
+            }
+        }
+    }
+    return [list $loads $buffers]
+}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+if {[info exists bus_chain_span]} {
+    set span    [ord::microns_to_dbu $bus_chain_span]
+    set group   [ord::microns_to_dbu $bus_chain_group]
+    set buses {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [is_repair_buffer [$driver getInst]]} continue
+        lassign [buffer_tree $net] loads buffers
+        if {[llength $loads] < 3 || [llength $loads] > $bus_chain_loads} continue
+        set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $span} continue
+        lappend buses [list $driver $loads $buffers]
+    }
+    foreach bus $buses {
+        set buffers [lindex $bus 2]
+        if {[llength $buffers]} {
+            remove_buffers {*}[lmap inst $buffers { $inst getName }]
+        }
+    }
+
+    set chained 0
+    foreach bus $buses {
+        lassign $bus driver loads
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach side {1 -1} {
+            set side_loads {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                if {($x - $driver_x) * $side >= 0 && ($side == 1 || $x != $driver_x)} {
+                    lappend side_loads [list $iterm [expr {$x * $side}] $y]
+                }
+            }
+            if {![llength $side_loads]} continue
+
+            # Groups of loads within bus_chain_group of the group's first
+            set groups {}
+            set members {}
+            foreach entry [lsort -integer -index 1 $side_loads] {
+                if {[llength $members] && [lindex $entry 1] - $first > $group} {
+                    lappend groups $members
+                    set members {}
+                }
+                if {![llength $members]} {
+                    set first [lindex $entry 1]
+                }
+                lappend members $entry
+            }
+            lappend groups $members
+
+            set previous [expr {$driver_x * $side}]
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                set members [lindex $groups $index]
+                set x [lindex $members 0 1]
+                if {$x - $previous < $group} continue
+                set ys [lmap entry $members { lindex $entry 2 }]
+                set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+                set pins {}
+                foreach rest [lrange $groups $index end] {
+                    foreach entry $rest {
+                        lappend pins [sta_pin [lindex $entry 0]]
+                    }
+                }
+                insert_buffer -load_pins $pins -buffer_cell $bus_chain_buffer -buffer_name bus_chain \
+                    -location [list [ord::dbu_to_microns [expr {$x * $side}]] [ord::dbu_to_microns $y]]
+                set previous $x
+                incr chained
+            }
+        }
+    }
+    puts "Bus chains: [llength $buses] nets, $chained chain buffers"
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -118,13 +118,13 @@ detailed_placement
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
 
-# The tree builder gives its root nets double spacing. With overflow left,
-# the router drops that rule one net at a time and starts its rounds again
-# after each, so the rule is taken off here once. A designed trunk keeps
-# its own rule.
+# The tree builder gives its root nets double spacing, and a designed
+# trunk has its own wide rule. With overflow left, the router drops a rule
+# one net at a time and starts its rounds again after each (at the top,
+# 24 trunk and root nets in six sets of rounds over two hours, runs/r16),
+# so every rule is taken off here once.
 foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }

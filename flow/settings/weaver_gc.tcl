@@ -118,6 +118,13 @@ set slice_guide {{g_slice\\\[CORE\\\].u_slice.*} 8 4}
 # at SS (runs/r09), so that the buses along the strip are repeated evenly.
 set max_wire_length 150.0
 
+# Nets of 3 to 24 loads spread over more than 200 um are rebuilt as chains
+# along the strip, with a buffer for each group of loads within 30 um.
+set bus_chain_span   200.0
+set bus_chain_group  30.0
+set bus_chain_loads  24
+set bus_chain_buffer BUFx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
