@@ -657,6 +657,70 @@
     warm_pool("traffic after BIST");
   endtask
 
+  // Faults given as +fault0=PATH:ADDRESS:BIT:VALUE, +fault1=... are planted
+  // as stuck bits, and one BIST run reports every failing macro as read back
+  // through the control port. The bench checks only that the mask and the
+  // results agree, since the planted set is judged outside it.
+  function automatic void plant_fault(string text);
+    int    field;
+    int    start;
+    string parts [4];
+
+    field = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ":") begin
+        if (field < 4)
+          parts[field] = text.substr(start, i - 1);
+        field++;
+        start = i + 1;
+      end
+    if (field != 4 || parts[0].len() == 0 || !(parts[3] == "0" || parts[3] == "1")) begin
+      fail($sformatf("fault %s is not PATH:ADDRESS:BIT:VALUE", text));
+      return;
+    end
+    add_fault(parts[0], parts[1].atoi(), parts[2].atoi(), parts[3] == "1");
+    $display("BIST PLANT %s address %0d bit %0d stuck at %s", parts[0], parts[1].atoi(),
+             parts[2].atoi(), parts[3]);
+  endfunction
+
+  task automatic test_bist_planted();
+    logic [31:0] status;
+    logic [31:0] march_cycles;
+    logic [63:0] mask;
+    logic [31:0] result;
+    string       text;
+    int          planted;
+
+    power_on();
+    planted = 0;
+    while (planted < MAX_FAULTS && $value$plusargs($sformatf("fault%0d=%%s", planted), text)) begin
+      plant_fault(text);
+      planted++;
+    end
+    if (planted == 0)
+      fail("no fault given (+fault0=PATH:ADDRESS:BIT:VALUE)");
+
+    run_command(CMD_BIST, 2000, status);
+    $display("BIST STATUS 0x%02h", status);
+    bist_expect("BIST with planted faults", status, ST_BIST_DONE | ST_BIST_FAIL | ST_CORE_READY);
+    csr_read(REG_BIST_CYCLES, march_cycles);
+    $display("FIGURE bist_cycles %0d", march_cycles);
+    csr_read(REG_FAIL_LO, mask[31:0]);
+    csr_read(REG_FAIL_HI, mask[63:32]);
+    $display("BIST FAIL_MASK 0x%09h", {mask[33:32], mask[31:0]});
+    for (int macro = 0; macro < 34; macro++) begin
+      csr_read(REG_RESULT + 12'(4 * macro), result);
+      if (result[31] !== mask[macro])
+        fail($sformatf("macro %0d: MACRO_RESULT 0x%08h disagrees with its fail mask bit %b",
+                       macro, result, mask[macro]));
+      if (result[31])
+        $display("BIST FAIL macro %0d %s address %0d element %0d background %0d", macro,
+                 macro_path(macro), result[7:0], result[26:24], result[27]);
+    end
+    clear_faults();
+  endtask
+
   // ==========================================================================
   // Dispatch
   // ==========================================================================
@@ -666,6 +730,7 @@
       "workload":     test_workload();
       "latency":      test_latency();
       "bist":         test_bist();
+      "bist_planted": test_bist_planted();
       "random":       test_random();
       "modes":        test_modes();
       "merge":        test_merge();
