@@ -73,7 +73,7 @@ define exit_run
 	@mkdir -p $(EXIT_DIR)
 	@echo "exit-bist: $(notdir $@)"
 	@start=$$(date +%s); \
-	timeout $(EXIT_TIMEOUT) $(1) $(SIM_START) $(2) +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
+	timeout $(EXIT_TIMEOUT) stdbuf -oL $(1) $(SIM_START) $(2) +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
 	status=$$?; echo "- exit $$status after $$(( $$(date +%s) - start )) s" >> $@; \
 	if [ $$status != 0 ]; then touch -d @0 $@; fi
 endef
