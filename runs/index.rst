@@ -64,6 +64,8 @@ r16   weaver_gc    c42ddd7      clock tree     -113.8    -55.59    +5.9      \- 
 r16   weaver_gc    c42ddd7      global route,  \-        \-        \-        \-       \-      7,723 um2
                                 stopped
 r15   weaver_gc    c42ddd7      simulation     \-        \-        \-        \-       \-      \-
+r17   both         c42ddd7      gate-level     \-        \-        \-        \-       \-      \-
+                                simulation
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -85,3 +87,4 @@ r15   weaver_gc    c42ddd7      simulation     \-        \-        \-        \- 
 - r14_router_capacity.rst: M6 capacity over the partitions in global route
 - r15_bench_review.rst: testbench runs for findings F1 to F9, the last-entry credit test failing as expected
 - r16_revision_rebuild.rst: the bank rebuilt twice, the revised top to global route
+- r17_exit_bist.rst: BIST on the RTL and on the netlists, with a stand-in top

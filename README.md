@@ -26,6 +26,7 @@ the following table. Each figure names the run or commit that produced it.
 | Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 995 to 999 over 20 random starts with the request limit | bench `+test=workload`, runs/r10 |
 | Hit latency without contention | at most 14 cycles | 10 cycles, on every pair and on the far pairs (core 0 to bank 3, core 7 to bank 0) | bench `+test=latency`, runs/r10 |
 | BIST of all 34 macros | at most 8,000 cycles | 5,204 cycles | bench `+test=bist`, runs/r10 |
+| BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles, tag, data and staging faults named; top is a stand-in from its clock-tree database | `make exit-bist`, runs/r17 |
 | Throughput under bank conflicts | reported | 871 to 932 lines per 1,000 cycles over 12 starts | bench `+test=random`, commit 1105639 |
 | Bank setup at SS, routed, extracted | met in every mode | +2.5 ps in `func` and `bist`, +5.7 ns in `shift` | `signoff run`, runs/r08, runs/r16 |
 | Bank hold, routed, extracted | met in every mode | +1.4 ps at FF, +7.7 ps at SS and TT | `signoff run`, runs/r08, runs/r16 |
@@ -75,6 +76,7 @@ ASAP7 platform under `$FLOW_HOME`. The project's sign-off is the installed
 | `make sim` | Builds the bench with Verilator and runs its twelve runs |
 | `make sim-open` | Runs the two tests of the last-entry credit claim, which the RTL does not implement yet and which stay out of sign-off (runs/r15) |
 | `make coverage` | The same runs with line and branch coverage, failing below 90% |
+| `make exit-bist` | `+test=bist` and a run with one stuck bit in a tag, a data and a staging macro, on the RTL and on the final netlists of both levels (`EXIT_TOP_NETLIST` names another top netlist) |
 | `make model` | Runs both Murphi models with rumur (outside CI, about 3 minutes) |
 | `make place` | Builds `weaver_bank` to its final views, then places `weaver_gc` on them (`BANK_VIEW_STAGE=3_2_place` uses the placed bank's views) |
 | `make global-route-top` | Global route of the placed top with its congestion map |
@@ -156,5 +158,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   core's requests to one bank, which both forms of
   `+test=last_entry_credit_spent_by_multicast` show under `make sim-open`
   (runs/r15).
+- The BIST run on the final netlists passes with a stand-in top written
+  from its clock-tree database (runs/r17). The exit criterion needs
+  `make exit-bist` again on the routed top's netlist.
 - `make signoff` has not been run end to end from a clean checkout; its
   steps were run one at a time.
