@@ -826,7 +826,9 @@ first spacing, runs from the clock pin on the west edge toward the middle of
 the strip, a quarter of the north band's height above the partitions. Its
 last wire ends at the middle at the first buffers of two branches, which
 have the same repeaters every 100 um out to the two ends. The trunk and branch nets carry a rule of
-twice the width and spacing on M6 and M7. A spacing of 150 um is about 5%
+twice the width and spacing on M6 and M7 at the tree stage. Global route
+takes that rule off again, since with overflow left the router drops it net
+by net and starts its rounds again after each (run r16). A spacing of 150 um is about 5%
 faster per micron (run r09), but it left 107 ps of slew at TT at the branch
 buffers (run r12).
 
@@ -936,8 +938,21 @@ about 48. The band's own M6 straps take about 36. The budget is 70% of the
 remaining 2,480 tracks, about 1,736, against 1,505 signals (review finding
 R9). The global router counts less. Its congestion report gives M6 over the
 banks 4 tracks per 0.57 um cell, about 925 across the bank height, and the
-first global route on this outline overflowed (run r13), so the budget is
-not yet met. The north band cannot grow within the area goal (section 9.2).
+first global route on this outline overflowed (run r13). The north band
+cannot grow within the area goal (section 9.2).
+
+The placed top first carried 2,322 nets across the middle of the strip for
+1,614 distinct signals, because placement's buffers stayed where global
+placement had left them when the unit guides moved their loads, so that a
+bank's beat bit crossed the strip three or four times. Each net of 3 to 24
+loads spread over more than 200 um is therefore rebuilt after the guides as
+one chain each way from its driver, with a buffer at every group of loads
+within 30 um, which drives that group and the rest of the chain. A
+partition's output pin first drives a buffer beside the pin, since the
+route to the first groups detours over the partition, and every chain
+buffer is a ``BUFx12f_ASAP7_75t_L``. The middle then carries 1,636 nets, and
+the global route of the tree-stage top ends its rounds with 3,517 overflow,
+where it had not converged before (run r18).
 
 15.6 Cells and utilization
 --------------------------

@@ -374,6 +374,16 @@ if {[info exists bus_chain_span]} {
     set chained 0
     foreach bus $buses {
         lassign $bus driver loads
+
+        # A partition's output pin drives its bus through a buffer beside
+        # the pin, since the route to the first groups can detour.
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            lassign [$driver getAvgXY] found pin_x pin_y
+            insert_buffer -load_pins [lmap iterm $loads { sta_pin $iterm }] -buffer_cell $bus_chain_buffer \
+                -buffer_name bus_pin -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+            set driver [net_driver [[lindex $loads 0] getNet]]
+            incr chained
+        }
         lassign [$driver getAvgXY] found driver_x driver_y
         foreach side {1 -1} {
             set side_loads {}

@@ -123,7 +123,7 @@ set max_wire_length 150.0
 set bus_chain_span   200.0
 set bus_chain_group  30.0
 set bus_chain_loads  24
-set bus_chain_buffer BUFx4_ASAP7_75t_L
+set bus_chain_buffer BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -197,14 +197,14 @@ set eco_split_buffer     BUFx4_ASAP7_75t_L
 # M6 and M7 pass over the partitions and the staging macros, so no net is
 # led round them by buffers.
 set macro_detours      0
-# Ten rounds leave the remaining overflow to the detailed router. Slew and
-# capacitance are repaired on the route's parasitics, but not timing: the
-# buses between the west end and the far banks miss by more than sizing
-# and buffering can recover (repair ran for half an hour without gain), and
-# hold repair with the route kept up to date took a reroute per buffer.
+# Ten rounds leave the remaining overflow to the detailed router. Nothing
+# is repaired on the route's parasitics: every repeater that repair adds
+# has the router route the changed nets again in full, and on this crowded
+# graph repair had not finished its first pass after 40 minutes (run r18).
+# Slew, capacitance and timing are repaired by the ECO on the routed
+# database instead.
 set route_iterations   10
-set route_repair       1
-set route_timing_repair 0
+set route_repair       0
 set route_adjustment   0.25
 # Capacity taken off M2 and M4 above the partitions, and the share of nets
 # on the worst paths that route first
