@@ -66,6 +66,12 @@ r16   weaver_gc    c42ddd7      global route,  \-        \-        \-        \- 
 r15   weaver_gc    c42ddd7      simulation     \-        \-        \-        \-       \-      \-
 r17   both         c42ddd7      gate-level     \-        \-        \-        \-       \-      \-
                                 simulation
+r18   weaver_gc    c42ddd7      global route,  \-        \-        \-        495,403  \-      7,723 um2
+                                r16 tree, 3
+                                rounds
+r18   weaver_gc    c42ddd7      placed, chains -28.5     -0.10     +4.4      \-       \-      6,463 um2
+r18   weaver_gc    c42ddd7      clock tree     -89.9     -36.74    +5.7      \-       \-      7,593 um2
+r18   weaver_gc    c42ddd7      global route   -557.1    -335.0    -63.8     3,517    \-      7,593 um2
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -88,3 +94,4 @@ r17   both         c42ddd7      gate-level     \-        \-        \-        \- 
 - r15_bench_review.rst: testbench runs for findings F1 to F9, the last-entry credit test failing as expected
 - r16_revision_rebuild.rst: the bank rebuilt twice, the revised top to global route
 - r17_exit_bist.rst: BIST on the RTL and on the netlists, with a stand-in top
+- r18_top_bus_chains.rst: the top's buses rebuilt as chains, its global route converged
