@@ -384,9 +384,11 @@ the banks alone carry about 1,400 of the 1,505 signals at the busiest cut at
 the 70% budget of section 15.5, and the band the rest. The global router
 counts fewer M6 tracks over the banks (section 15.5), so the band's M2 and
 M4 still carry part of the buses, and its height is set by the area goal.
-M2 and M4 in the band are otherwise left to the port slices' own wiring. The global route takes a further 30% of their
-capacity off above the partitions, to move the buses onto M6 over the
-banks, and placement and repair time signal wires on M6 and M7 rather than
+M2 and M4 in the band are otherwise left to the port slices' own wiring.
+Taking a further 30% of their capacity off in global route, to push the
+buses onto M6 over the banks, sent the chained buses on detours down over
+the partitions and back (run r18), so the band keeps the level's own
+adjustment. Placement and repair time signal wires on M6 and M7 rather than
 on the kit's average layer. Each port slice is placed under its own core, so
 that the bank beat buses run the length of the strip and each slice selects
 from them locally.
@@ -951,8 +953,9 @@ within 30 um, which drives that group and the rest of the chain. A
 partition's output pin first drives a buffer beside the pin, since the
 route to the first groups detours over the partition, and every chain
 buffer is a ``BUFx12f_ASAP7_75t_L``. The middle then carries 1,636 nets, and
-the global route of the tree-stage top ends its rounds with 3,517 overflow,
-where it had not converged before (run r18).
+the global route of the tree-stage top ends its rounds with 35 overflow in
+14 minutes, where it had not converged before (run r18). The buses then use
+the band and the upper 45% of M6 over the banks.
 
 15.6 Cells and utilization
 --------------------------

@@ -11,7 +11,7 @@ Run r18: the top's buses as chains, and its route
 ======
 
 The top was built at 8 threads on the RTL of commit c42ddd7, with the final
-bank views of run r16, in three builds. The first (commit aa8ccd3) brought
+bank views of run r16, in four builds. The first (commit aa8ccd3) brought
 the bus chains and went through global route. The second (commit 7aa8c9f
 without its last settings change) used ``BUFx12f_ASAP7_75t_L`` chains with a
 buffer beside each partition output pin and went through global route. In
@@ -19,7 +19,8 @@ both, repair on the route's parasitics was stopped after 40 and 30 minutes
 without having finished its first pass. The third is the second with that
 repair left out (commit 7aa8c9f): its stages up to the clock tree were
 restamped for the settings change, which only global route reads, and it
-went on to detailed route.
+went on to detailed route, which was stopped. The fourth takes the north
+band's extra derate off (section 6) and went on from the clock-tree stage.
 
 Before the builds, global route was run alone from the clock-tree database
 of run r16 with every non-default rule taken off, and on the placed
@@ -77,6 +78,20 @@ with the stronger chains. The third build's clock tree stage reads -89.9 ps
 (TNS -36.7 ns) at SS and +5.7 ps of hold at FF, with 43,666 cells and
 7,593 um2.
 
+The cell count of the third build by stage is given in the following
+table, from each stage's report.
+
+============================ ======= ========= ==============================================
+Stage                        Cells   Area um2  Added by the stage
+============================ ======= ========= ==============================================
+Synthesis                    26,109  \-        \-
+Global placement and repair  38,877  6,458.0   port buffers, 7,071 chain buffers, repair
+Setup repair                 38,902  6,463.2   sizing, 25 cells
+Scan                         39,202  6,998.4   scan flops swapped in, lockup latches
+Clock tree and setup repair  41,780  7,400.9   trunk, taps, tap delays, 887 tree buffers
+Hold repair at FF            43,666  7,593.4   1,886 hold cells
+============================ ======= ========= ==============================================
+
 ::
 
    [INFO GRT-0096] Final congestion report:
@@ -88,11 +103,10 @@ with the stronger chains. The third build's clock tree stage reads -89.9 ps
    Total         13234843       3407933           25.75%            14 / 12 / 3517
    [INFO GRT-0303] Global routing runtime = 00:22:06
 
-The M6 map (``weaver_gc_congestion_m6_r18.png``) shows the buses spread
-over the upper 60% of the banks, where run r16's route used only the top
-30 um, and the band's M6 full. The lowest fifth of the banks is still
-unused. The router reaches it only by a detour of twice the distance from
-the band at every chain buffer.
+The third build's M6 congestion map showed the buses spread over the upper
+60% of the banks, where run r16's route used only the top 30 um, and the
+band's M6 full. The router reaches the lower tracks only by a detour of
+twice the distance from the band at every chain buffer.
 
 4 Timing after global route
 ===========================
@@ -120,12 +134,75 @@ router's rounds to zero for that repair made no difference. The top now
 goes to the detailed router without repair, and the routed database's ECO
 repairs slew, capacitance and timing.
 
-6 Open
+6 Detailed route and the band's derate
+======================================
+
+The third build's detailed route was stopped after 87 minutes, in its
+third optimization pass, with about 15,000 violations left and no longer
+falling.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 39033.
+   [INFO DRT-0199]   Number of violations = 14745.
+   [INFO DRT-0199]   Number of violations = 14986.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    121      0     94      0     21      0   1236      0
+   Short                0    439     17    182      1    117      3     27      0   1008    275   2500
+   eolKeepOut           0   2517      0    422      0    516      0    112      0    836      0   1180
+
+Most of them lie on M6, V6 and M7, where the detours of section 3 run.
+Those detours came from the global route's own settings: the band's M2
+and M4 had 30% of their capacity taken off on top of the level's 25%, to
+push the buses onto M6 over the banks. Global route run alone on the same
+tree-stage database without that derate gave the following figures.
+
+====================================== ========== ========== ========== ========== ==========
+Band M2 and M4                         Overflow   M6 demand  M7 demand  WNS (ps)   TNS (ns)
+====================================== ========== ========== ========== ========== ==========
+Derated by 30% more (third build)      3,517      1,304,679  583,750    -557.1     -335.0
+Level's adjustment only                20         973,077    291,494    -425.5     -256.2
+====================================== ========== ========== ========== ========== ==========
+
+With the buses as chains the band's own tracks are wanted again, so the
+derate is dropped from the top's settings. The fourth build is the third
+with that change, from its clock-tree stage on (restamped, since only
+global route reads the setting).
+
+7 Fourth build
+==============
+
+The fourth build's global route took 14 minutes and left 35 overflow.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1511337        608940           40.29%             1 /  0 /  7
+   M4             1452675        564802           38.88%             1 /  0 / 22
+   M6             3796060        986600           25.99%             1 /  0 /  4
+   M7             3705139        305176            8.24%             0 /  1 /  1
+   Total         13746895       3025188           22.01%             4 /  1 / 35
+
+On its parasitics, before any repair, setup reads -438.0 ps at SS (TNS
+-265.4 ns) and hold -103.2 ps at SS. The worst paths now run through weak
+placement buffers on wide nets rather than detours: the staging reset
+register's fan-out into the multicast queue reaches its loads through a
+``BUFx3_ASAP7_75t_L`` driving 36 loads and 42.6 fF (288 ps) and a
+``BUFx2_ASAP7_75t_L`` driving 41.3 fF, which the ECO's design repair on
+the routed parasitics is to take. The M6 map
+(``weaver_gc_congestion_m6_r18.png``, this build) shows the buses in the
+band and the upper 45% of the banks.
+
+Its detailed route was started on this global route.
+
+8 Open
 ======
 
-- The figures of detailed route and of the ECO are not yet in this record.
-- The lowest fifth of M6 over the banks is unused, and every chain pays a
-  detour down to its track and back. Transport lanes with the chain
+- The routed top's ECO (design repair, setup at SS, hold at FF), its GDS
+  and its sign-off run were not reached. The fourth build's global route
+  is the starting point of the next detailed route.
+- The lower half of M6 over the banks is unused, and a chain that leaves
+  the band pays a detour down to its track and back. Transport lanes with the chain
   buffers in the channels between the banks, at the lane's height, were
   not tried.
 - The deep logic from ``u_staging.release_slot_q`` into the multicast

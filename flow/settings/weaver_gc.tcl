@@ -206,9 +206,10 @@ set macro_detours      0
 set route_iterations   10
 set route_repair       0
 set route_adjustment   0.25
-# Capacity taken off M2 and M4 above the partitions, and the share of nets
-# on the worst paths that route first
-set band_layer_adjustment {M2 0.30 M4 0.30}
+# The share of nets on the worst paths that route first. The north band's
+# M2 and M4 keep the level's adjustment: with the buses as chains, taking a
+# further 30% off there sent them on detours over the partitions (3,517
+# overflow and -557.1 ps against 20 and -425.5 ps without it, run r18).
 set route_critical_nets 10
 # Clock wires stay on M4 and above, near the M5 wire model of the tree
 # builder; on M2 and M3 single hops of the register tree read 150 ps.

@@ -11,7 +11,7 @@ empty folder on the current scripts with the figures of runs/r08 (runs/r16).
 The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
 as chains along the strip) and is built through global route on that
-revision with 3,517 overflow left to the detailed router (runs/r18). The last top to be routed
+revision with 35 overflow left to the detailed router (runs/r18). The last top to be routed
 and signed off in full is the first pass of runs/r08, on the old RTL and die.
 The RTL is frozen at commit `c42ddd7`.
 
@@ -37,8 +37,8 @@ the following table. Each figure names the run or commit that produced it.
 | Top hold, routed, extracted (first pass) | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -82.7 ps flat at FF | `signoff run`, runs/r08 |
 | Top routing and DRC (first pass) | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
 | Die | 5:1 strip, at most 142,000 um2 | 842.4 x 168.48 um (5.0:1), 141,928 um2, placed | runs/r13, runs/r16 |
-| Top setup at SS, revised RTL and strip | met in every mode | -28.5 ps placed, -89.9 ps after the clock tree (flow estimates), -557.1 ps on global route's parasitics before repair | runs/r18 |
-| Top global route | reported | 3,517 after ten rounds (was not converging: 495,403 after three) | runs/r18 |
+| Top setup at SS, revised RTL and strip | met in every mode | -28.5 ps placed, -89.9 ps after the clock tree (flow estimates), -438.0 ps on global route's parasitics before repair | runs/r18 |
+| Top global route | reported | 35 overflow after ten rounds in 14 minutes (was not converging: 495,403 after three) | runs/r18 |
 | SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
@@ -140,13 +140,15 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - The top on the revised RTL and the 5:1 strip is not yet routed in
   detail. Its buses were placed with buffer trees that crossed the strip
   three or four times; rebuilt as chains, they cross the middle 1,636
-  times instead of 2,322, and global route converges to 3,517 overflow in
-  22 minutes (runs/r18). The routes detour down over the partitions to
-  free M6 tracks, which costs up to -557.1 ps at SS before repair, and
-  repair on the route's parasitics did not finish its first pass in 40
-  minutes, so the routed database's ECO is to repair slew and timing. The
-  deep logic into the multicast queue's tags (528 endpoints, -92 ps at the
-  tree stage) is unchanged.
+  times instead of 2,322, and global route converges to 35 overflow in
+  14 minutes once the north band's M2 and M4 keep their tracks (runs/r18).
+  Setup reads -438.0 ps at SS on the route's parasitics before repair,
+  mostly weak placement buffers on wide nets. Repair on the route's
+  parasitics did not finish its first pass in 40 minutes, so the routed
+  database's ECO is to repair slew and timing; detailed route, the ECO and
+  the sign-off run of the revised top are not done. The deep logic into
+  the multicast queue's tags (528 endpoints, -92 ps at the tree stage) is
+  unchanged.
 - Top timing, clocks, transitions and DRC of the routed first pass stand in
   `signoff/pending` with the figures of runs/r08 until the revised top is
   routed. The designed tree gives 627.0 to 740.5 ps of insertion at SS and
