@@ -84,10 +84,10 @@ R8   medium   An L2 beat write, a fill-write read at its   L2 writes take priori
                                                            that L2 writes cannot make it miss.
                                                            Assertions allow one access per macro per
                                                            cycle and check every deadline.
-R9   high     The plan counted the north band's M6 tracks  The north band grows to about 30 um with   First top-level global       passes
+R9   high     The plan counted the north band's M6 tracks  The north band grows to about 30 um with   First top-level global       open
               twice and kept none for power via stacks,    its M4 left to local wiring, and the       route (congestion map and
-              while 1,505 signals cross the middle of the  budget is 70% of the M6 tracks left after  overflow)
-              strip over 1,875 tracks.                     stack rows, about 1,600.
+              while 1,505 signals cross the middle of the  budget is 70% of the M6 tracks left after  overflow), r18: 1,636 nets
+              strip over 1,875 tracks.                     stack rows, about 1,600.                   at the middle, 35 overflow
 R10  medium   With bumps as point sources the top's drop   The split is 0.5% in a partition and 2.5%  IR runs at both levels in    passes
               came to about 2.1% over the banks and 3.3%   in the top. Bumps are modelled over their  func and bist
               at the staging macros against its 2.0%,      pad area, extra bumps sit over the staging

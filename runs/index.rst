@@ -74,6 +74,9 @@ r18   weaver_gc    c42ddd7      clock tree     -89.9     -36.74    +5.7      \- 
 r18   weaver_gc    c42ddd7      global route   -557.1    -335.0    -63.8     3,517    \-      7,593 um2
                                 (band derated)
 r18   weaver_gc    c42ddd7      global route   -438.0    -265.4    -103.2    35       \-      7,593 um2
+r18   weaver_gc    c42ddd7      detailed       \-        \-        \-        \-       40,864  7,593 um2
+                                route, first
+                                pass, stopped
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records

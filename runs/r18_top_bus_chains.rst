@@ -193,14 +193,28 @@ the routed parasitics is to take. The M6 map
 (``weaver_gc_congestion_m6_r18.png``, this build) shows the buses in the
 band and the upper 45% of the banks.
 
-Its detailed route was started on this global route.
+Its detailed route was stopped after its first pass (22 minutes, 8
+threads), so that the session could end between runs, with 40,864
+violations against 39,033 at the same point of the third build. They now
+lie mostly on M2 in the band rather than on M6 to M7, and the routed wire
+is 1,730,170 um against 1,946,228 um after the same pass.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 40864.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   3667    151    897     13   1058     63    207     79   1869     26    360
+   eolKeepOut           0  10080      0   1757      0   2045      0    385      0    435      0     55
+   Total wire length = 1730170 um.
+
+Whether the later passes clear the band's M2 was not seen.
 
 8 Open
 ======
 
-- The routed top's ECO (design repair, setup at SS, hold at FF), its GDS
-  and its sign-off run were not reached. The fourth build's global route
-  is the starting point of the next detailed route.
+- The top is not routed in detail. The fourth build's global route is the
+  starting point of the next detailed route, then the ECO (design repair,
+  setup at SS, hold at FF), the GDS and the sign-off run.
 - The lower half of M6 over the banks is unused, and a chain that leaves
   the band pays a detour down to its track and back. Transport lanes with the chain
   buffers in the channels between the banks, at the lane's height, were

@@ -145,8 +145,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   Setup reads -438.0 ps at SS on the route's parasitics before repair,
   mostly weak placement buffers on wide nets. Repair on the route's
   parasitics did not finish its first pass in 40 minutes, so the routed
-  database's ECO is to repair slew and timing; detailed route, the ECO and
-  the sign-off run of the revised top are not done. The deep logic into
+  database's ECO is to repair slew and timing. Detailed route was stopped
+  after its first pass (40,864 violations), and the ECO, GDS and sign-off
+  run of the revised top are not done. The deep logic into
   the multicast queue's tags (528 endpoints, -92 ps at the tree stage) is
   unchanged.
 - Top timing, clocks, transitions and DRC of the routed first pass stand in
