@@ -40,7 +40,7 @@ package weaver_pkg;
   localparam int RSP_QUEUE_DEPTH   = 6;
   localparam int SLOT_DEPTH        = 2;
   localparam int CORE_LINE_CREDITS = 4;
-  localparam int CORE_REQUEST_LIMIT = CORE_LINE_CREDITS + 1;
+  localparam int CORE_REQUEST_LIMIT = CORE_LINE_CREDITS;
   localparam int L2_FILL_CREDITS   = 64;
 
   // Control registers

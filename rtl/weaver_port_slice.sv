@@ -122,10 +122,10 @@ module weaver_port_slice
     end
   end
 
-  // Requests not yet answered by a returned line credit. A core that
-  // withholds its credits is then left with at most one line that it
-  // cannot take, so such cores hold one waiter list each at most and the
-  // multicast queue keeps room for the others.
+  // Requests not yet answered by a returned line credit, held to the line
+  // credits. Every line in flight then has a credit at the scheduler, so a
+  // core that withholds credits never leaves a queue entry, waiter list or
+  // staging slot waiting for it.
   logic [UNPAID_W-1:0]  unpaid;
   logic [UNPAID_W-1:0]  unpaid_next;
 
