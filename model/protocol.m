@@ -13,14 +13,14 @@ const
   SKID_DEPTH    : 1;
   SLOT_DEPTH    : 1;
   QUEUE_DEPTH   : 2;
-  LINE_CREDITS  : 1;
+  LINE_CREDITS  : 2;
   REQUEST_LIMIT : 2;
   EPOCHS        : 2;
   PARITY_FAULTS : 1;
 
   -- rule switches (1 on, 0 off)
   STALL_ENABLED : 1;
-  CREDIT_CLAIM  : 1;
+  STALE_CREDIT  : 1;
   DRAIN_PORTS   : 1;
 
 type
@@ -85,7 +85,6 @@ type
     core : core_t;
     tag  : tag_t;
     data : data_t;
-    paid : boolean;
   end;
 
   outstanding_t : record
@@ -198,18 +197,6 @@ begin
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_count then
       if queue[i].core = c then n := n + 1; endif;
-    endif;
-  endfor;
-  return n;
-end;
-
-function paid_count(c: core_t): 0..QUEUE_DEPTH;
-var n: 0..QUEUE_DEPTH;
-begin
-  n := 0;
-  for i: 0..QUEUE_DEPTH-1 do
-    if i < queue_count then
-      if queue[i].core = c & queue[i].paid then n := n + 1; endif;
     endif;
   endfor;
   return n;
@@ -443,9 +430,10 @@ ruleset c: core_t do
     line_credits[c] := line_credits[c] + 1;
   endrule;
 
-  -- A stalled core keeps its credits from now on (case C5).
+  -- A stalled core keeps its credits from now on (case C5). Any number of
+  -- cores may stall.
   rule "core stalls"
-    STALL_ENABLED = 1 & !draining & forall d: core_t do !stalled[d] endforall
+    STALL_ENABLED = 1 & !draining & !stalled[c]
   ==>
   begin
     stalled[c] := true;
@@ -457,12 +445,16 @@ endruleset;
 -- ============================================================================
 
 -- The entry parameter only chooses which free entry an allocation takes.
+-- A bank judges the last free entry by its registered copy of sched_credit,
+-- which the scheduler may already have spent on a multicast or on another
+-- bank's line (case M3). STALE_CREDIT leaves that copy free, so any core may
+-- take the last entry.
 ruleset c: core_t; e: entry_t do
   rule "grant"
     input_count[c] > 0
     & input_slot[c][0].wait = WaitNone
     & queue_count < QUEUE_DEPTH
-    & (queue_count < QUEUE_DEPTH - 1 | sched_credit(c))
+    & (queue_count < QUEUE_DEPTH - 1 | sched_credit(c) | STALE_CREDIT = 1)
     & (lookup(c, input_slot[c][0].line) != Allocate | directory[e].phase = EntryFree)
   ==>
   var
@@ -470,11 +462,9 @@ ruleset c: core_t; e: entry_t do
     t      : tag_t;
     result : outcome_t;
     hit_at : way_t;
-    last   : boolean;
   begin
     l := input_slot[c][0].line;
     t := input_slot[c][0].tag;
-    last := queue_count = QUEUE_DEPTH - 1;
 
     -- parity error disqualifies and clears its own way only
     for w: way_t do
@@ -497,11 +487,6 @@ ruleset c: core_t; e: entry_t do
       queue[queue_count].core := c;
       queue[queue_count].tag := t;
       queue[queue_count].data := ways[hit_at].data;
-      queue[queue_count].paid := false;
-      if CREDIT_CLAIM = 1 & last then
-        line_credits[c] := line_credits[c] - 1;
-        queue[queue_count].paid := true;
-      endif;
       queue_count := queue_count + 1;
       outstanding[c][t].hit := true;
       pop_input(c);
@@ -642,18 +627,13 @@ endruleset;
 -- The bank sends its oldest line for the granted core.
 ruleset c: core_t do
   rule "bank line to port"
-    core_queued(c) > 0
-    & (sched_credit(c) | (exists i: 0..QUEUE_DEPTH-1 do
-                            i < queue_count & queue[i].core = c & queue[i].paid endexists))
+    core_queued(c) > 0 & sched_credit(c)
   ==>
   var
     oldest : 0..QUEUE_DEPTH-1;
     i      : 0..QUEUE_DEPTH;
     found  : boolean;
-    paid   : boolean;
   begin
-    paid := exists i: 0..QUEUE_DEPTH-1 do
-              i < queue_count & queue[i].core = c & queue[i].paid endexists;
     found := false;
     for i: 0..QUEUE_DEPTH-1 do
       if !found & i < queue_count then
@@ -664,21 +644,7 @@ ruleset c: core_t do
       endif;
     endfor;
 
-    -- a claimed credit pays for the oldest line of that core
-    if paid then
-      found := false;
-      for i: 0..QUEUE_DEPTH-1 do
-        if !found & i < queue_count then
-          if queue[i].core = c & queue[i].paid then
-            queue[i].paid := false;
-            found := true;
-          endif;
-        endif;
-      endfor;
-    else
-      line_credits[c] := line_credits[c] - 1;
-    endif;
-
+    line_credits[c] := line_credits[c] - 1;
     deliver(c, queue[oldest].tag, queue[oldest].data, true);
     i := oldest;
     while i + 1 < queue_count do
@@ -757,16 +723,21 @@ invariant "pending line is not cached"
 
 invariant "line credits conserved"
   forall c: core_t do
-    line_credits[c] + lines_held[c] + paid_count(c) = LINE_CREDITS
+    line_credits[c] + lines_held[c] = LINE_CREDITS
   endforall;
 
 invariant "fill credits conserved"
   fill_credits + slots_in_use() = STAGE_SLOTS;
 
--- Deadlock freedom: once new work stops, every request of a core that still
--- returns credits completes. Each drain rule moves a request or a credit
--- forward, so the drain graph has no cycles and a state with no enabled rule
--- is the only way to fail (the verifier runs with stuck-state detection).
+-- With the request limit equal to the credits, a line never waits for one
+invariant "every outstanding request has a line credit"
+  forall c: core_t do outstanding_count(c) <= line_credits[c] endforall;
+
+-- Deadlock freedom: once new work stops, every request completes, also those
+-- of a core that has stopped returning credits. Each drain rule moves a
+-- request or a credit forward, so the drain graph has no cycles and a state
+-- with no enabled rule is the only way to fail (the verifier runs with
+-- stuck-state detection).
 rule "begin drain"
   !draining
 ==>
@@ -775,7 +746,7 @@ begin
 end;
 
 rule "drain complete"
-  draining & forall c: core_t do stalled[c] | outstanding_count(c) = 0 endforall
+  draining & forall c: core_t do outstanding_count(c) = 0 endforall
 ==>
 begin
 end;
