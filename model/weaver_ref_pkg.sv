@@ -11,7 +11,7 @@ package weaver_ref_pkg;
   localparam int FILL_W     = 256;
   localparam int ADDR_W     = 34;
   localparam int LINE_CREDITS  = 4;
-  localparam int REQUEST_LIMIT = LINE_CREDITS + 1;
+  localparam int REQUEST_LIMIT = LINE_CREDITS;
 
   // ==========================================================================
   // Line contents

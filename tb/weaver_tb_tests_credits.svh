@@ -13,7 +13,9 @@
 
   // Each listed core withholds credits and spends all but keep of them on
   // hits in the two banks farthest from target. With read_target it then
-  // reads one line cached in target, which stays queued there.
+  // reads one line cached in target. A core with no credit left has
+  // REQUEST_LIMIT requests without a returned credit, so its port holds
+  // that read back until the core returns one.
   task automatic hold_queue_entries(int first, int last, int keep, int target, bit read_target,
                                     string what);
     longint taken [CORES];
@@ -42,10 +44,15 @@
       push_directed(core, pool_addr(target, core), -1);
     cycles(60);
     for (int core = first; core <= last; core++)
-      if (requests[core] - taken[core] != LINE_CREDITS - keep + 1)
+      if (requests[core] - taken[core] != expected_taken(LINE_CREDITS - keep + 1))
         fail($sformatf("%s: core %0d had %0d requests taken, expected %0d", what, core,
-                       requests[core] - taken[core], LINE_CREDITS - keep + 1));
+                       requests[core] - taken[core], expected_taken(LINE_CREDITS - keep + 1)));
   endtask
+
+  // Requests that a withholding core's port takes of those it sends
+  function automatic int expected_taken(int sent);
+    return sent < REQUEST_LIMIT ? sent : REQUEST_LIMIT;
+  endfunction
 
   task automatic release_cores(string what);
     for (int core = 0; core < CORES; core++)
@@ -68,24 +75,29 @@
   // Last entry taken against a credit spent elsewhere (F1, case M3)
   // ==========================================================================
 
-  // Cores 1 to 5 hold five of the six entries of u_bank0 without credits.
-  // Core 6 keeps one credit and reads a line of u_bank0 right after a line
-  // whose delivery spends that credit: a hit in u_bank1 (six-core form) or
-  // a miss in u_bank1 whose multicast follows (multicast form). If u_bank0
-  // grants core 6 the last entry against the credit, the queue is full of
-  // lines that no core can take. Core 0 returns every credit, and its read
-  // of u_bank0 must be answered while cores 1 to 6 still withhold.
+  // Cores 1 to 5 spend their credits and read a line of u_bank0. Core 6
+  // keeps one credit and reads a line of u_bank0 right after a line whose
+  // delivery spends that credit: a hit in u_bank1 (six-core form) or a miss
+  // in u_bank1 whose multicast follows (multicast form). Under a limit of
+  // one request more than the credits these reads held five entries of
+  // u_bank0 and the last one against a spent credit, so the queue was full
+  // of lines that no core could take (case M3). With the limit equal to the
+  // credits every one of these u_bank0 reads is held at its port, which the
+  // rounds check. Core 0 returns every credit, and its read of u_bank0 must
+  // be answered while cores 1 to 6 still withhold.
   task automatic last_entry_round(bit multicast, int delay, int gap, int round, output bit answered);
     string       what;
     logic [33:0] line;
     longint      earlier;
     longint      core6_lines;
+    longint      core6_requests;
     int          waited;
 
     what = multicast ? $sformatf("multicast form, L2 delay %0d, u_bank0 read %0d cycles after the miss",
                                  delay, gap + 1)
                      : $sformatf("six-core form, u_bank0 read %0d cycles after the hit", gap + 1);
     hold_queue_entries(1, 5, 0, 0, 1'b1, what);
+    core6_requests = requests[6];
     hold_queue_entries(6, 6, 1, 0, 1'b0, what);
     core6_lines = lines[6];
     // With no gap the two requests go out in consecutive cycles
@@ -101,6 +113,9 @@
     cycles(gap);
     push_directed(6, pool_addr(0, 6), -1);
     cycles(100);
+    if (requests[6] - core6_requests != expected_taken(LINE_CREDITS + 1))
+      fail($sformatf("M3 %s: core 6 had %0d requests taken, expected %0d", what,
+                     requests[6] - core6_requests, expected_taken(LINE_CREDITS + 1)));
 
     earlier = lines[0];
     push_directed(0, pool_addr(0, 7), -1);
@@ -148,11 +163,15 @@
   // Claim returned when the request misses (F3)
   // ==========================================================================
 
-  // In each bank in turn cores 1 to 5 hold five entries, and core 0, which
-  // returns every credit, sends a miss that takes the last one. The fills
-  // are slow, so all four misses are outstanding together. A claim kept by
-  // the bank after the miss would leave core 0 without credits for its own
-  // fills, so all four lines and four hits after them must reach it.
+  // In each bank in turn cores 1 to 5 spend their credits and read a line
+  // of that bank, and core 0, which returns every credit, sends a miss. The
+  // fills are slow, so all four misses are outstanding together. Under the
+  // last-entry claim once required the five reads held five entries and
+  // core 0's miss took the last one, and a claim kept by the bank after the
+  // miss would have left core 0 without credits for its own fills. With the
+  // request limit equal to the credits the five reads wait at their ports
+  // and no claim exists, and all four lines and four hits after them must
+  // still reach core 0.
   task automatic test_claim_returned_on_miss();
     logic [33:0] missed [BANKS];
     longint      earlier;
@@ -199,6 +218,73 @@
     if (lines[0] - earlier != BANKS)
       fail($sformatf("claim_returned_on_miss: core 0 received %0d of %0d hits after its misses",
                      lines[0] - earlier, BANKS));
-    $display("claim_returned_on_miss: core 0 received %0d of %0d misses that took the last entries and %0d of %0d hits after them",
+    $display("claim_returned_on_miss: core 0 received %0d of %0d misses and %0d of %0d hits after them",
              misses, BANKS, lines[0] - earlier, BANKS);
+  endtask
+
+  // ==========================================================================
+  // Ready held at the request limit (request_limit_ready)
+  // ==========================================================================
+
+  // Core 2 withholds credits with REQUEST_LIMIT + 2 hits to send. Once the
+  // port has taken REQUEST_LIMIT of them, core_req_ready must stay low for
+  // as long as the core withholds. It must be high in the cycle after the
+  // edge that takes the first returned credit, with the next request
+  // presented, so that request is taken at the edge after that.
+  task automatic test_request_limit_ready();
+    localparam int CORE        = 2;
+    localparam int HOLD_CYCLES = 300;
+    longint taken;
+    longint held;
+    longint credit_edge;
+    int     high_cycles;
+    int     waited;
+
+    wait_idle(4000, "request_limit_ready start");
+    cycles(consume_max[CORE] + 8);
+    credit_hold[CORE] = 1'b1;
+    taken = requests[CORE];
+    held  = lines[CORE];
+    for (int i = 0; i < REQUEST_LIMIT + 2; i++)
+      push_directed(CORE, pool_addr(i % BANKS, 8 + i), -1);
+    cycles(100);
+    if (requests[CORE] - taken != REQUEST_LIMIT || lines[CORE] - held != LINE_CREDITS)
+      fail($sformatf("request_limit_ready: core %0d had %0d of %0d requests taken and %0d lines, expected %0d and %0d",
+                     CORE, requests[CORE] - taken, REQUEST_LIMIT + 2, lines[CORE] - held,
+                     REQUEST_LIMIT, LINE_CREDITS));
+
+    // Low while the core withholds
+    high_cycles = 0;
+    for (int i = 0; i < HOLD_CYCLES; i++) begin
+      @(negedge clk);
+      if (core_req_ready[CORE])
+        high_cycles++;
+    end
+    if (high_cycles != 0 || requests[CORE] - taken != REQUEST_LIMIT)
+      fail($sformatf("request_limit_ready: core_req_ready high in %0d of %0d cycles and %0d requests taken while core %0d withholds",
+                     high_cycles, HOLD_CYCLES, requests[CORE] - taken, CORE));
+
+    // The first returned credit is driven before a falling edge and taken
+    // at the next rising edge
+    credit_hold[CORE] = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (core_req_ready[CORE])
+        fail($sformatf("request_limit_ready: core_req_ready high at cycle %0d before core %0d returned a credit",
+                       cycle, CORE));
+    end while (!core_rsp_credit[CORE] && waited < 100);
+    credit_edge = cycle + 1;
+    @(negedge clk);
+    if (!core_req_ready[CORE] || !core_req_valid[CORE])
+      fail($sformatf("request_limit_ready: core_req_ready %0b and core_req_valid %0b in the cycle after the credit taken at edge %0d",
+                     core_req_ready[CORE], core_req_valid[CORE], credit_edge));
+
+    wait_idle(2000, "request_limit_ready");
+    if (lines[CORE] - held != REQUEST_LIMIT + 2)
+      fail($sformatf("request_limit_ready: core %0d received %0d of %0d lines after returning credits",
+                     CORE, lines[CORE] - held, REQUEST_LIMIT + 2));
+    $display("request_limit_ready: core_req_ready low for %0d cycles at %0d requests, high after the credit taken at edge %0d",
+             HOLD_CYCLES, REQUEST_LIMIT, credit_edge);
   endtask

@@ -179,24 +179,7 @@
     warm_pool("after BIST");
     expect_refetch(earlier, 1, "BIST start");
 
-    // A command while busy is ignored. Core 1 holds its credits, so the
-    // invalidation cannot finish quiescing until they are returned.
-    credit_hold[1] = 1'b1;
-    for (int i = 0; i < 6; i++)
-      push_directed(1, pool_addr(i % BANKS, i), -1);
-    cycles(100);
-    csr_write(REG_COMMAND, CMD_INVALIDATE);
-    cycles(10);
-    csr_write(REG_COMMAND, CMD_BIST);
-    csr_read(REG_STATUS, value);
-    if (value !== (ST_BUSY | ST_CORE_READY))
-      fail($sformatf("invalidation waiting for core 1: STATUS 0x%02h", value));
-    credit_hold[1] = 1'b0;
-    run_command(0, 400, status);
-    if (status !== (ST_INV_DONE | ST_CORE_READY))
-      fail($sformatf("BIST written during an invalidation: STATUS 0x%02h", status));
-    cycles(60);
-    csr_expect(REG_STATUS, ST_INV_DONE | ST_CORE_READY, "no command after an ignored one");
+    test_inval_waits_for_credit();
 
     // Both bits: BIST only, which clears INVALIDATE_DONE
     run_command(CMD_BIST | CMD_INVALIDATE, 2000, status);
@@ -213,6 +196,73 @@
 
     test_command_behind_request(CMD_INVALIDATE);
     test_command_behind_request(CMD_BIST);
+  endtask
+
+  // ==========================================================================
+  // Invalidation with a core that withholds credits (M1)
+  // ==========================================================================
+
+  // Core 1 withholds credits with a multicast pending: a miss whose fill
+  // takes 300 cycles, then hits, of which the port takes the first three.
+  // The case once held the invalidation busy until core 1 returned a
+  // credit. With the request limit equal to the credits core 1 holds a
+  // credit for every line it waits for, so the invalidation must end while
+  // core 1 still withholds, with every taken line sent to it. The slow fill
+  // keeps the command busy, so a BIST write meanwhile must be ignored. The
+  // next read of the missed line must miss.
+  task automatic test_inval_waits_for_credit();
+    localparam int FILL_DELAY = 300;
+    logic [33:0] missed;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      taken;
+    longint      held;
+    longint      sent;
+    int          reads;
+
+    l2_delay_min = FILL_DELAY;
+    l2_delay_max = FILL_DELAY;
+    cycles(consume_max[1] + 8);
+    credit_hold[1] = 1'b1;
+    taken  = requests[1];
+    held   = lines[1];
+    missed = make_addr(1, 60, 9000);
+    push_directed(1, missed, -1);
+    for (int i = 0; i < 5; i++)
+      push_directed(1, pool_addr(i % BANKS, i), -1);
+    cycles(100);
+    if (requests[1] - taken != REQUEST_LIMIT || lines[1] - held != REQUEST_LIMIT - 1)
+      fail($sformatf("M1: core 1 had %0d of 6 requests taken and %0d lines before the command, expected %0d and %0d",
+                     requests[1] - taken, lines[1] - held, REQUEST_LIMIT, REQUEST_LIMIT - 1));
+
+    csr_write(REG_COMMAND, CMD_INVALIDATE);
+    cycles(10);
+    csr_write(REG_COMMAND, CMD_BIST);
+    csr_read(REG_STATUS, value);
+    if (value !== (ST_BUSY | ST_CORE_READY))
+      fail($sformatf("invalidation waiting for the fill of core 1's miss: STATUS 0x%02h", value));
+    run_command(0, 400, status);
+    if (status !== (ST_INV_DONE | ST_CORE_READY))
+      fail($sformatf("BIST written during an invalidation: STATUS 0x%02h", status));
+    sent = lines[1] - held;
+    if (sent != REQUEST_LIMIT || requests[1] - taken != REQUEST_LIMIT)
+      fail($sformatf("M1: invalidation ended with core 1 withholding, %0d of its %0d taken requests answered and %0d taken in all",
+                     sent, REQUEST_LIMIT, requests[1] - taken));
+    cycles(60);
+    csr_expect(REG_STATUS, ST_INV_DONE | ST_CORE_READY, "no command after an ignored one");
+
+    l2_delay_min = 10;
+    l2_delay_max = 60;
+    credit_hold[1] = 1'b0;
+    wait_idle(3000, "M1 release");
+    reads = reads_of(missed);
+    push_directed(0, missed, -1);
+    wait_idle(2000, "M1 read after the invalidation");
+    if (reads_of(missed) != reads + 1)
+      fail($sformatf("M1: read of 0x%09h after the invalidation caused %0d L2 reads, expected 1",
+                     missed, reads_of(missed) - reads));
+    $display("inval_waits_for_credit: invalidation ended with core 1 withholding and %0d of %0d lines sent to it",
+             sent, REQUEST_LIMIT);
   endtask
 
   // ==========================================================================
@@ -477,17 +527,24 @@
     wait_idle(6000, "stall drain");
 
     test_multicast_pass();
+    test_request_limit_ready();
   endtask
 
-  // Core 0 is down to one credit when a hit takes it while the multicast
-  // of core 0's own miss waits to go out. A later multicast may pass a
-  // blocked one (Specification, section 7), so core 1's line must not wait
-  // for core 0 to return credits (Interface, section 8). The hit moves a
-  // cycle later in each round to find the few cycles between the two.
+  // Core 0 spends three credits, then sends a miss and a hit, moved a cycle
+  // later in each round. Under a limit of one request more than the
+  // credits the hit could take the last credit while the multicast of the
+  // miss waited, and a later multicast had to pass the blocked one
+  // (Specification, section 7). With the limit equal to the credits the
+  // port holds the hit back, so the miss keeps the last credit and its
+  // multicast is not blocked. Core 1's line must still not wait for core 0
+  // (Interface, section 8), and core 0 must receive the miss while it
+  // withholds.
   task automatic test_multicast_pass();
     logic [33:0] blocked;
     logic [33:0] passing;
     longint      received;
+    longint      taken;
+    longint      held;
     int          waited;
 
     l2_ready_pct = 100;
@@ -500,6 +557,8 @@
       // Three of core 0's four credits spent, once the last is back
       cycles(10);
       credit_hold[0] = 1'b1;
+      taken = requests[0];
+      held  = lines[0];
       for (int bank = 1; bank < BANKS; bank++)
         push_directed(0, pool_addr(bank, offset), -1);
       cycles(60);
@@ -522,6 +581,9 @@
       if (lines[1] == received)
         fail($sformatf("R7 pass: core 1's line 0x%09h waited %0d cycles behind core 0 without credits (hit %0d cycles after the miss)",
                        passing, waited, offset));
+      if (requests[0] - taken != REQUEST_LIMIT || lines[0] - held != LINE_CREDITS)
+        fail($sformatf("R7 pass: core 0 had %0d of 5 requests taken and %0d lines while withholding, expected %0d and %0d (hit %0d cycles after the miss)",
+                       requests[0] - taken, lines[0] - held, REQUEST_LIMIT, LINE_CREDITS, offset));
       credit_hold[0] = 1'b0;
       wait_idle(4000, "multicast pass");
     end
@@ -570,9 +632,9 @@
   // Each of the cores 1 to withholding keeps its credits and sends
   // REQUEST_LIMIT + 4 misses to lines of its own. A port takes requests only while its core
   // has fewer than REQUEST_LIMIT without a returned credit, so exactly
-  // REQUEST_LIMIT are taken: 4 lines arrive and one waits in staging. Core 0
-  // returns its credits, and every one of its misses and hits must be
-  // answered while the others still withhold.
+  // REQUEST_LIMIT are taken and their lines arrive, and nothing waits in
+  // staging for the core. Core 0 returns its credits, and every one of its
+  // misses and hits must be answered while the others still withhold.
   task automatic staging_round(int withholding, int round);
     localparam int SENT        = REQUEST_LIMIT + 4;
     localparam int FREE_MISSES = 24;
