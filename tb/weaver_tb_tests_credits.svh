@@ -237,6 +237,7 @@
     longint taken;
     longint held;
     longint credit_edge;
+    longint held_requests;
     int     high_cycles;
     int     waited;
 
@@ -260,7 +261,8 @@
       if (core_req_ready[CORE])
         high_cycles++;
     end
-    if (high_cycles != 0 || requests[CORE] - taken != REQUEST_LIMIT)
+    held_requests = requests[CORE] - taken;
+    if (high_cycles != 0 || held_requests != REQUEST_LIMIT)
       fail($sformatf("request_limit_ready: core_req_ready high in %0d of %0d cycles and %0d requests taken while core %0d withholds",
                      high_cycles, HOLD_CYCLES, requests[CORE] - taken, CORE));
 
@@ -285,6 +287,6 @@
     if (lines[CORE] - held != REQUEST_LIMIT + 2)
       fail($sformatf("request_limit_ready: core %0d received %0d of %0d lines after returning credits",
                      CORE, lines[CORE] - held, REQUEST_LIMIT + 2));
-    $display("request_limit_ready: core_req_ready low for %0d cycles at %0d requests, high after the credit taken at edge %0d",
-             HOLD_CYCLES, REQUEST_LIMIT, credit_edge);
+    $display("request_limit_ready: core %0d withholding had %0d requests taken and core_req_ready high in %0d of %0d cycles, first credit taken at edge %0d",
+             CORE, held_requests, high_cycles, HOLD_CYCLES, credit_edge);
   endtask
