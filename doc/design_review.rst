@@ -180,11 +180,12 @@ P2   high     The first full pass missed setup by 220.4 ps A tree of one reset r
                                                            with it. The rst_n minimum is recounted
                                                            and stays 16 cycles.
 P3   high     Seven cores withhold line credits with       Each port slice holds core_req_ready low   staging_held_by_stalled_core passes
-              misses in flight. Their lines hold staging   while its core has 5 requests without a    with one and with seven
-              slots and their waiter lists fill the        returned credit, its 4 credits and one     withholding cores, protocol
-              multicast queue of 12, so no fill header is  more. A withholding core then keeps at     model (make model)
-              sent and the eighth core's misses never      most one list and one slot, and seven keep
-              complete (case M2).                          7 of the 12 lists.
+              misses in flight. Their lines hold staging   while its core has 4 requests without a    with one and with seven
+              slots and their waiter lists fill the        returned credit, equal to its 4 credits    withholding cores, protocol
+              multicast queue of 12, so no fill header is  (5, its credits and one more, until        model (make model)
+              sent and the eighth core's misses never      finding F1). A withholding core then keeps
+              complete (case M2).                          no list and no slot once the lines of its
+                                                           accepted requests are sent.
 ==== ======== ============================================ ========================================== ============================ =======
 
 3 Review of the revised specification
@@ -195,49 +196,46 @@ the staging rule changed from 8 outstanding lines per core to 5 requests
 without a returned credit, so every case below was worked again against the
 RTL with that limit. The findings are given in the following table in the
 form of section 2. A directed test named without a ``+`` is a section of
-the run named beside it. The runs of ``make sim-open`` test a rule that the
-RTL does not implement yet and are kept out of the sign-off bench.
+the run named beside it. Finding F1 then lowered the limit to 4 requests,
+equal to the line credits, and every test named here runs in the sign-off
+bench.
 
 ==== ======== ============================================ ========================================== =========================================== ============
 ID   Severity Failing case                                 Fix                                        Covered by                                  Status
 ==== ======== ============================================ ========================================== =========================================== ============
-F1   high     Six cores withhold line credits. Five each   Not implemented. Specification section 4   +test=last_entry_credit_spent_by_multicast  fails, r15
-              hold one hit in u_bank0's queue, as the rule and Interface section 3.2 now require a    in both forms (make sim-open), protocol
-              for a core without credit allows. The sixth, claim: a grant of the last entry claims a  model (passes with the claim off as well,
-              down to one credit, reads a line cached in   credit at A, the claim pays for that       so it cannot reach the case)
-              u_bank0 a cycle after a hit in u_bank1. The  core's oldest line in the bank, and no
-              bank grants it the last entry while its      credit is shown to a bank that another
-              registered sched_credit bit still shows the  bank or a multicast can spend first. It
-              credit, and the u_bank1 line, or a           needs claim outputs from the bank and a
-              multicast, then spends it. Six unpaid lines  paid mark in its queue, so the bank must
-              fill the queue and no other core's request   be closed and signed off again. A limit of
-              to u_bank0 completes (case M3). The reported 4 requests per core, equal to its credits,
-              three-core form needs six requests per core, would close it in the top alone. In a
-              which the limit of 5 stops.                  trial the workload fell from 996 to 990
-                                                           lines per 1,000 cycles, and a withholding
-                                                           core could no longer hold a command busy,
-                                                           which the M1 check of +test=modes expects.
-F2   medium   A core whose bit is set takes several        None for the entry count. Under the limit  +test=credit_stall                          passes
-              entries that are not the last, and a credit  of 5 requests a core that has spent its
-              spent elsewhere leaves them unpaid, so the   credits has at most one request left, so
-              other cores reach the bank through one entry it holds at most one entry in all the
-              and lose throughput.                         banks together. The interface no longer
-                                                           promises full throughput to the others,
-                                                           only at least 5 entries of every bank and
-                                                           at least 90% of their throughput without
-                                                           the stall.
-F3   medium   A claim whose request then misses, merges or Part of the required rule of F1 and not    +test=claim_returned_on_miss (make          open, r15
-              is rejected stays with the bank. A core that implemented with it: a claim is returned   sim-open, passes with no claim in the
-              returns every credit takes four last entries in the cycle in which its entry is         RTL), pipeline model with sched_credit and
-              with four misses, its claims hold all four   released at C and can be spent from the    claims as state (not written)
-              credits, and the multicasts of its own fills next cycle.
+F1   high     Six cores withhold line credits. Five each   Each port slice holds its core to 4        +test=last_entry_credit_spent_by_multicast  passes, r19
+              hold one hit in u_bank0's queue, as the rule requests without a returned credit, equal  in both forms, request_limit_ready in
+              for a core without credit allows. The sixth, to its line credits (Specification         +test=credit_stall, protocol model with the
+              down to one credit, reads a line cached in   sections 4 and 7). A credit that the       bank's sched_credit left free (make model)
+              u_bank0 a cycle after a hit in u_bank1. The  scheduler spends elsewhere then pays for
+              bank grants it the last entry while its      another line of the same core, so every
+              registered sched_credit bit still shows the  queued line keeps a credit and the bank's
+              credit, and the u_bank1 line, or a           registered sched_credit copy may be stale.
+              multicast, then spends it. Six unpaid lines  The bank is unchanged and its synthesized
+              fill the queue and no other core's request   netlist is identical. Over 20 random
+              to u_bank0 completes (case M3). The reported starts the workload gave 987 to 994 lines
+              three-core form needs six requests per core, per 1,000 cycles, against 995 to 999
+              which the limit of 5 stops.                  before. A withholding core no longer holds
+                                                           a command busy (case M1).
+F2   medium   A core whose bit is set takes several        None for the entry count. Under the        +test=credit_stall                          passes, r19
+              entries that are not the last, and a credit  request limit of 4 every entry that a core
+              spent elsewhere leaves them unpaid, so the   takes has a credit and is sent, so no
+              other cores reach the bank through one entry entry waits for a core that has spent its
+              and lose throughput.                         credits. The interface promises the other
+                                                           cores at least 90% of their throughput
+                                                           without the stall.
+F3   medium   A claim whose request then misses, merges or No claim is made. The request limit of F1  +test=claim_returned_on_miss                passes, r19
+              is rejected stays with the bank. A core that replaced the claim rule, so nothing stays
+              returns every credit takes four last entries with a bank after a miss, merge or reject.
+              with four misses, its claims hold all four
+              credits, and the multicasts of its own fills
               wait for a credit for ever.
 F4   medium   A multicast queue of 64 lists adds about     Answered before this review reached the    staging_held_by_stalled_core, protocol      passes
               2,840 flops, which the top's 8 scan chains   RTL (commit 58febb5): the queue stays at   model (make model)
               and its cell estimate cannot take.           12 lists, and the port slice holds each
-                                                           core to 5 requests without a returned
-                                                           credit, so each withholding core keeps one
-                                                           list at most (P3). Scan chains and the
+                                                           core to a request limit, now 4 (F1), so a
+                                                           withholding core keeps no list once its
+                                                           lines are sent (P3). Scan chains and the
                                                            cell estimate are unchanged.
 F5   medium   The transport segments carried no clock-path The segment table charges 54 ps of clock   Placed timing at SS of every transport      not run
               derate. Only the trunk is common to the two  derate and 6 ps on the data path: 800 um   segment, l2_ready run length on the
@@ -292,18 +290,24 @@ Test                                   Sequence and expected outcome
 ====================================== ===================================================================
 last_entry_credit_spent_by_multicast   Every line used is cached first. Cores 1 to 6 withhold credits.
                                        Cores 1 to 5 each take 4 hits from u_bank2 and u_bank3, and core 6
-                                       takes 3. Cores 1 to 5 then each read one line cached in u_bank0.
-                                       Core 6 misses on line L in u_bank1 and then reads a line cached in
-                                       u_bank0, with the L2 delay swept so that the multicast of L is
-                                       granted after that read has taken the last entry. Core 0 then reads
-                                       a line cached in u_bank0, which must arrive while cores 1 to 6
-                                       still withhold. In the six-core form core 6 sends a hit to u_bank1
-                                       one cycle before its u_bank0 read instead of the miss. On the RTL
-                                       as it stands core 0's read is never answered in either form (run
-                                       r15).
-claim_returned_on_miss                 Core 0 returns every credit and sends a miss to each bank while
-                                       that bank's queue holds 5 lines for cores that withhold credits,
-                                       so every miss takes the last entry. All four lines reach core 0.
+                                       takes 3. Cores 1 to 5 then each send a read of a line cached in
+                                       u_bank0. Core 6 misses on line L in u_bank1 and then sends a read
+                                       of a line cached in u_bank0, with the L2 delay swept so that the
+                                       multicast of L is granted around that read. In the six-core form
+                                       core 6 sends a hit to u_bank1 one cycle before its u_bank0 read
+                                       instead of the miss. The ports of cores 1 to 6 must take exactly 4
+                                       requests each, so every u_bank0 read waits at its port. Core 0 then
+                                       reads a line cached in u_bank0, which must arrive while cores 1 to
+                                       6 still withhold. Under the limit of 5 the u_bank0 reads were
+                                       taken, and core 0's read went unanswered in both forms (run r15).
+claim_returned_on_miss                 Core 0 returns every credit and sends a miss to each bank in turn,
+                                       right after cores 1 to 5 have spent their credits and sent a read
+                                       of that bank, which their ports must hold back. All four lines and
+                                       four hits after them must reach core 0.
+request_limit_ready                    Core 2 withholds credits and sends 6 hits. Its port takes exactly
+                                       4, and ``core_req_ready`` stays 0 for 300 cycles. It is 1, with the
+                                       fifth request presented, in the cycle after the edge that takes the
+                                       first returned credit, and all 6 lines arrive.
 reset_port_edges                       With every port busy, ``core_req_ready`` is 0 from the fourth
                                        ``clk`` edge that samples ``rst_n`` low, and ``core_rsp_valid``,
                                        ``l2_req_valid`` and ``l2_fill_credit`` from the fifth.

@@ -313,14 +313,11 @@ has 4 ns against ``clk_shift`` with a 6 fF load.
 
 Each core port starts with 4 line credits after ``rst_n``, and the core
 returns one on ``core_rsp_credit`` for every line it has consumed. A port
-holds ``core_req_ready`` low while its core has 5 requests for which no
-line credit has come back. A core that withholds credits therefore stalls
-itself and, once its credits are spent, holds at most one staging slot and
-one fill credit. Until
-the last-entry credit claim is implemented, six or more cores that withhold
-credits at once can hold every response queue entry of one bank, and the
-other cores' requests to that bank then do not complete (section 12). The
-full rules are given in the Weaver-GC Interface, sections 2 and 3.2.
+holds ``core_req_ready`` low while its core has 4 requests for which no
+line credit has come back, as many as its credits. A core that withholds
+credits therefore receives the lines of the requests already accepted and
+then stalls only itself, holding nothing in the cache. The full rules are
+given in the Weaver-GC Interface, sections 2 and 3.2.
 
 The L2 must discard the fill of every read accepted before the first
 ``clk`` edge that samples ``rst_n`` high at the end of a reset. This
@@ -343,9 +340,9 @@ The sequence is as follows.
 
 1. Read ``STATUS`` until ``CORE_READY`` is 1 and ``BUSY`` is 0.
 2. Write 0x2 (``BIST_START``) to ``COMMAND`` with ``csr_wstrb[0]`` set.
-3. Keep returning line credits and L2 fills while the block quiesces, since
-   every request accepted before ``core_req_ready`` fell is completed first.
-   A core that withholds its credits holds the command busy.
+3. Keep returning L2 fills while the block quiesces, since every request
+   accepted before ``core_req_ready`` fell is completed first. Line credits
+   need not be returned meanwhile.
 4. Read ``STATUS`` until ``BUSY`` is 0. ``BIST_DONE`` is then 1, and
    ``BIST_FAIL`` is 1 if a macro failed. ``BIST_ABORTED`` instead shows that
    ``rst_n`` cut the run. When ``ctrl_rst_n`` was applied together with
@@ -501,8 +498,6 @@ Partition abstract         The routed top of run r08 was built on the abstract f
                            the partition's ECO. Run r13 was placed on the final partition
                            views, but no top on them has been routed
 IR drop on the strip       Not run on the 5:1 die                                           \-
-Last-entry credit claim    Not implemented. Six cores that withhold line credits can hold   \-
-                           every response queue entry of one bank (section 8)
 ========================== ================================================================ ===========
 
 M4.W.3 can be removed at the partition with single-row V4 arrays on the
@@ -515,9 +510,6 @@ partition's GDS was stopped after 68 of its 282 windows (run r11).
 The findings of the Weaver-GC Design Review that are not yet shown to hold
 are the following:
 
-* F1 and F3, the last-entry credit claim and its return on a miss, are not
-  implemented. In one run of F1's six-core test on the RTL as it stands,
-  core 0's read was never answered.
 * V1 and F5 need placed timing at SS of every transport segment on the
   current RTL, with the L2 arbiter within 750 um of ``u_bank3``'s pins.
 * P1 and P2 need ``func`` timing at SS of the registered ``ctrl_phase`` and

@@ -142,15 +142,16 @@ is never interpreted by the cache. A core is held back only by
 * While a command quiesces or runs (``STATUS.BUSY``, section 6).
 * While the port's two-entry skid buffer is full, because the bank of its
   oldest request has no free input slot for that core.
-* While the core has 5 requests for which no line credit has come back.
+* While the core has 4 requests for which no line credit has come back.
 
 The port counts the requests that it has transferred less the line credits
 that the core has returned on ``core_rsp_credit`` (section 3.2). At every
 edge this count, with both counted up to and including that edge, is at
-most 5. ``core_req_ready`` is low in every cycle that begins with the count
-at 5, so a credit returned at an edge allows a transfer from the next edge
-on. The limit keeps cores that withhold line credits from holding the
-staging slots and multicast lists that the misses of other cores need.
+most 4, the port's line credits. ``core_req_ready`` is low in every cycle
+that begins with the count at 4, so a credit returned at an edge allows a
+transfer from the next edge on. Every accepted request then has a line
+credit for its response, so a core that withholds credits never holds a
+queue entry, staging slot or multicast list that other cores need.
 
 Hit latency is counted from the edge that transfers a request to the edge
 that launches the first beat of its response on ``core_rsp_*``. Without
@@ -193,23 +194,15 @@ holds a credit for that port, and spends the credit when the line is
 scheduled. The core returns one credit for every cycle in which
 ``core_rsp_credit[i]`` is high. It returns exactly one credit for each line it
 has consumed, never holds more than 4 unreturned credits, and returns no
-credit at start-up. A core that withholds credits stalls only the lines for
-its own port. Because of its limit of requests (section 2), once its credits
-are spent it has at most one line that it cannot take, which holds at most
-one staging slot and fill credit, so any number of such cores leave the
-others what their misses need. A command waits for such a core,
-because quiescing needs every queued line sent (section 6).
+credit at start-up.
 
-A bank gives the last free entry of its response queue only to a core whose
-port holds a line credit. The design requires that such a grant claim the
-credit in the same cycle, so that no multicast and no other bank can spend
-it. The claimed credit pays for the core's oldest line in that bank, and it
-is returned in the cycle in which the entry is released if the request
-misses, merges or is rejected. **This rule is not yet implemented.** As the
-RTL stands, the credit is spent only when a line is scheduled, and six cores
-that withhold credits can hold every entry of one bank, after which the
-other cores' requests to that bank do not complete (Weaver-GC Specification,
-section 4).
+Because the request limit of section 2 equals the credits, every request
+that the port has accepted is answered without the core returning a credit.
+A core that withholds credits receives the lines of all its accepted
+requests, keeps at most 4 lines in its own buffers, and has its further
+requests held by ``core_req_ready`` until it returns one. It holds nothing in
+the cache once those lines are sent, so it delays neither the other cores nor
+a command (section 6).
 
 4 L2 interface
 ==============
@@ -347,9 +340,10 @@ shows an accepted command as busy or finished, and ``ctrl_rst_n`` does not
 cancel it.
 
 Both commands begin by quiescing. Every ``core_req_ready`` falls, and every
-request accepted before that is completed, misses included. The cores must
-therefore keep returning line credits and the L2 must keep returning fills
-while ``BUSY`` is 1, and the quiescing time is not bounded by the cache alone.
+request accepted before that is completed, misses included. The L2 must
+therefore keep returning fills while ``BUSY`` is 1, and the quiescing time is
+not bounded by the cache alone. The cores need not return line credits,
+since every accepted request has a credit for its line (section 3.2).
 
 An invalidation then clears every valid bit in one cycle and keeps the
 pseudo-LRU state. It sets ``INVALIDATE_DONE``, clears ``BUSY`` and lets
@@ -508,16 +502,15 @@ Two requests to one bank in one cycle         Both are held in the bank's input 
 More misses in a bank than its 8 entries      Later misses wait in their input slots until an
                                               entry closes, then retry.
 Lines from several banks for one core         One line per 4 cycles per port, in free order.
-One core holds no line credit                 Only lines for that core wait. It holds at
-                                              most one response queue entry, so the other
-                                              cores keep at least 5 entries of every bank
-                                              and stay within 10% of their throughput
+One core withholds line credits              Its accepted requests complete and it then
+                                              holds no response queue entry. The other
+                                              cores stay within 10% of their throughput
                                               without the stall.
-Up to 7 cores hold no line credit and have    Each such core has at most one line waiting
-misses in flight                              for it. Every request of a core that returns
-                                              its credits completes. Not yet met with 6 or
-                                              more such cores until the last-entry claim of
-                                              section 3.2 is implemented.
+Up to 7 cores withhold line credits with      No line waits for them. Their accepted
+misses in flight                              requests complete, and every request of a
+                                              core that returns its credits completes.
+A command while a core withholds credits      The command completes. The core's further
+                                              requests wait for a returned credit.
 Invalidation or BIST start during traffic     Every request accepted before
                                               ``core_req_ready`` falls completes and sees the
                                               contents from before the command. After it, the

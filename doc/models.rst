@@ -40,11 +40,11 @@ Directory entries                 2       8 per bank
 Staging slots (L2 fill credits)   3       64
 Multicast lists                   2       12
 Tags per core                     2       64
-Requests without a credit back    2       5
+Requests without a credit back    2       4
 Skid buffer per port              1       2
 Input slot depth (slot credits)   1       2
 Response queue depth              2       4 (2 to 6)
-Line credits per port             1       4
+Line credits per port             2       4
 Frame epochs                      2       any
 Tag parity faults per run         1       any
 ================================  ======  ===========
@@ -52,10 +52,13 @@ Tag parity faults per run         1       any
 A core issues a read for any line with a free tag while the cache is not
 quiescing and while its requests outstanding and lines held together are fewer
 than ``REQUEST_LIMIT``, that is, fewer requests than the port's limit lack a
-returned credit. The request waits in the skid buffer, crosses the request bus
-against a slot credit and waits in its input slot. The arbiter grants the head
-of any input slot if a response queue entry is free, and the last free entry
-only to a core whose port holds an unspent line credit. Lookup, parity, the
+returned credit. ``REQUEST_LIMIT`` equals ``LINE_CREDITS``, as in the design.
+The request waits in the skid buffer, crosses the request bus against a slot
+credit and waits in its input slot. The arbiter grants the head of any input
+slot if a response queue entry is free. The bank judges the last free entry
+by a registered copy of ``sched_credit`` that the scheduler may already have
+spent (case M3), so with ``STALE_CREDIT`` set the model gives the last entry
+to any core. Lookup, parity, the
 directory decision and the queue reservation are one atomic step: hit, merge,
 reject and wait for that entry, allocate, or reject and wait for any entry. A
 rejected request keeps its slot and is granted again only after the entry it
@@ -139,8 +142,10 @@ Credits                    protocol  line credits, slot credits and fill credits
                                      and no message arrives at a full slot or queue
 Unexpected message         protocol  fill header for an entry not waiting, fill with no free slot,
                                      response for a tag with no request
-Deadlock freedom           protocol  once new work stops, every request of a core that returns
-                                     credits completes
+Deadlock freedom           protocol  once new work stops, every request completes, also those of
+                                     cores that have stopped returning credits
+Request limit              protocol  no core has more requests outstanding than unspent line
+                                     credits
 Forwarding                 pipeline  valid and LRU at C, and the victim at T, equal the values of
                                      a sequential order
 Fill order                 pipeline  a request one or two ahead of a fill merges (or waits on the
@@ -169,9 +174,10 @@ drain is complete. This shows that from every reachable state the outstanding
 requests can finish. It does not show that the arbiters and the scheduler are
 fair.
 
-Case C5 is checked by letting one core stall at any time. A stalled core keeps
-every line credit it has and may still send requests. The drain check then
-requires the other core to finish.
+Case C5 is checked by letting any core stall at any time, and both may stall.
+A stalled core keeps every line credit it has and may still send requests.
+The drain check then requires every request to finish, the stalled cores'
+included.
 
 3 Decisions
 ===========
@@ -185,17 +191,20 @@ specification.
 2. Invalidation: the frame's data changes only inside the quiesced window.
    A request sent before the command must be answered with the old frame's
    data, which the drain of skid buffers and slot credits ensures (C1).
-3. A stalled core: invalidation waits for it. Quiescing needs the response
-   queues and the multicast queue empty, so ``STATUS.BUSY`` stays 1 for as
-   long as a core withholds credits for a queued line (case M1).
-4. Staging bound: each port slice holds a core to 5 requests without a
-   returned credit, its 4 credits and one more, so a core that withholds
-   credits keeps one waiter list and one slot at most. Seven of them leave 5
-   of the 12 lists and 57 of the 64 slots (case M2). The model holds 2 against
-   its 1 credit, with 2 lists and 3 slots.
-5. Last queue entry: a request that takes the last free response queue entry
-   spends one of its port's line credits at once, and that credit pays for the
-   core's oldest line in the queue (case M3).
+3. A stalled core: invalidation does not wait for it. Quiescing needs the
+   response queues and the multicast queue empty, and every line in them has
+   a credit under the request limit, so ``STATUS.BUSY`` falls while a core
+   withholds credits (case M1).
+4. Request limit: each port slice holds a core to 4 requests without a
+   returned credit, equal to its 4 credits, so a core that withholds credits
+   receives the lines of its accepted requests and then keeps no queue entry,
+   waiter list or staging slot (cases M2 and M3). The model holds 2 requests
+   against its 2 credits, with 2 lists and 3 slots.
+5. Last queue entry: the bank may give its last free entry against a
+   ``sched_credit`` bit that the scheduler has already spent elsewhere. Under
+   the request limit the credit spent elsewhere paid for another line of the
+   same core, so the line in the last entry still has a credit (case M3). The
+   model leaves the bank's copy of the bit free.
 6. Near forward: the forward from the op one ahead has two parts. The valid
    bit and LRU written by a fill one ahead must be forwarded, or the request
    directly behind the fill misses and opens a second entry for the line. The
@@ -232,15 +241,23 @@ returning credits. An invalidation is written. The multicast for core 1 waits
 in its slot, quiescing waits for the staging buffer, and core 0 is held off by
 ``core_req_ready``. Nothing moves until core 1 returns a credit.
 
-Answer: this is the specified behaviour, because a core must return credits
-without waiting on any other response. The specification states that an
-invalidation or BIST start completes only after every core has taken its
-queued lines. The deadlock check excludes the stalled core.
+The first answer was that the invalidation waits for the core, which must
+return credits without waiting on any other response. It changed with the
+request limit of decision 4. Core 1 can only have sent the miss with a
+credit to spare for its line, so the multicast is sent, the staging buffer
+empties and quiescing ends while core 1 still withholds. The model now
+requires every request of a stalled core to complete in the drain, and the
+state of the first run is no longer reachable.
 
-Test ``inval_waits_for_credit``: core 1 withholds credits with a multicast
-pending, write COMMAND.INVALIDATE, check that STATUS.BUSY stays 1 and that
-no core request is accepted, return the credit and check that
-INVALIDATE_DONE follows and the next read of L misses.
+Test ``inval_waits_for_credit``, a section of ``+test=modes``: core 1
+withholds credits with a multicast pending (a miss whose fill takes 300
+cycles) and further hits, of which its port takes only the first three.
+COMMAND.INVALIDATE is written, and a BIST start written while it is busy
+must be ignored. ``INVALIDATE_DONE`` must follow while core 1 still
+withholds, with all 4 of its accepted requests answered and no core request
+accepted in the busy window. The next read of the missed line must miss. The
+original outcome, ``BUSY`` held until the credit returns, can no longer be
+built.
 
 4.2 M2 staging slots held by one stalled core
 ---------------------------------------------
@@ -259,12 +276,11 @@ issuing misses.
 
 Answer: each port slice counts the requests of its core for which no line
 credit has come back and holds ``core_req_ready`` low while the count is
-``CORE_REQUEST_LIMIT``, 5, the core's 4 credits and one more. A core returns
-one credit per line that it has taken, so a core that withholds its credits
-is left, once they are spent, with at most one line that it cannot take.
-That line holds at most one staging slot, one fill credit and one list in the
-multicast queue. Seven such cores hold 7 of the 12 lists and 7 of the 64
-slots, and the core that returns credits keeps the rest.
+``CORE_REQUEST_LIMIT``. The limit was first 5, the core's 4 credits and one
+more, which left a withholding core at most one line that it could not take,
+with one staging slot, one fill credit and one list. Case M3 then set it to
+4, equal to the credits, so a withholding core has no line that it cannot
+take and holds none of them once its accepted requests are answered.
 
 The multicast queue is the resource that decides the rule. A plain limit of
 8 outstanding lines per core would leave the last core 8 of the 64 slots, but
@@ -272,10 +288,10 @@ two withholding cores with 8 misses each fill the 12 lists, and then no fill
 header is sent and no directory entry closes. The protocol model now holds
 the queue as ``MCAST_LISTS`` lists, and a fill op runs only while one is free.
 
-The model holds the rule at its smallest colliding size: 2 cores, 1 line
-credit each and ``REQUEST_LIMIT`` 2, with 2 lists and 3 staging slots. Either
-core may stall at any time, and with 2 cores one withholding core is also all
-but one. Section 5 gives the runs with the rule or the lists broken.
+The model holds the rule at its smallest colliding size: 2 cores, 2 line
+credits each and ``REQUEST_LIMIT`` 2, with 2 lists and 3 staging slots. Either
+core or both may stall at any time. Section 5 gives the runs with the rule or
+the lists broken.
 
 Test ``staging_held_by_stalled_core``, run twice, with core 1 withholding
 credits and with cores 1 to 7 withholding. Each withholding core sends misses
@@ -295,30 +311,22 @@ entry because core 1's credit is not yet spent. The multicast of L then spends
 that credit. Core 1 stalls, the queue holds two lines for it, and core 0's
 next request is never granted.
 
-Answer: the check and the spending of the credit must be one act. A request
-that takes the last free entry spends a line credit of its port at once, and
-that credit pays for its core's oldest line in this bank. The RTL cannot check
-``sched_credit`` at A and spend later, because the scheduler can spend the
-same credit on a multicast or another bank in between. The scheduler must
-count a claimed credit as spent from the cycle of the claim, and must not show
-``sched_credit`` to a bank for a credit that another bank may claim in the
-same cycles.
+The first answer was a claim: a request that takes the last free entry
+spends a line credit of its port at once, and that credit pays for its
+core's oldest line in the bank. It needed new bank outputs and a paid mark in
+the bank's queue, and was not built. The answer taken is the request limit of
+decision 4. A credit that the scheduler spends elsewhere then pays for
+another line of the same core, so the lines in the queue never outnumber the
+core's credits, and the bank's registered view of ``sched_credit`` can be
+stale without harm. The model leaves that view free (``STALE_CREDIT``) and
+checks that outstanding requests never exceed the unspent credits.
 
-With this rule the 3-tag configuration ran 17.5 million states in 280 s with
-no error and did not finish. The 2-tag configuration of ``make model``
-finishes, but it cannot reach this case, so the rule is covered only by the
-partial run. With ``CREDIT_CLAIM`` set to 0 the 2-tag configuration also
-finishes without error (2,162,442 states in 64 s on 2 threads), so its pass
-says nothing about the RTL, which does not implement the claim yet
-(Weaver-GC Specification, section 4).
-
-Test ``last_entry_credit_spent_by_multicast``: core 1 holds one credit,
-misses on L, reads L twice more so that both reads hit after the fill and fill
-the queue, and the multicast of L is granted first. Core 1 then withholds
-credits while core 0 reads a cached line in the same bank. Core 0's line must
-arrive. At full size the limit of 5 requests stops core 1 after one more read
-of L, so the queue of 6 fills only with six withholding cores, as the
-Weaver-GC Design Review describes for this test.
+Test ``last_entry_credit_spent_by_multicast``, in the six-core and
+multicast forms of the Weaver-GC Design Review: cores 1 to 6 spend their
+credits, core 6 keeps one for a line of ``u_bank1``, and each sends a read
+of ``u_bank0``, which its port must hold back. Core 0's read of ``u_bank0``
+must be answered while they withhold. The case of the first run, two lines
+queued for a core with one credit, can no longer be built at full size.
 
 4.4 M4 victim tag rewritten before its valid bit
 ------------------------------------------------
@@ -353,9 +361,14 @@ Near forward (op one ahead) removed              pipeline  forwarded valid diffe
 Same, with the forwarding checks off             pipeline  request behind a fill misses                    447
 Far forward (op two ahead) removed               pipeline  forwarded valid differs from sequential         930
 Fill writes its tag at C instead of T            pipeline  tag macro accessed twice in one cycle           271
-Request limit raised to 3 against 1 credit       protocol  state with no enabled rule in the drain         1,641,292
-Multicast queue of 1 list                        protocol  state with no enabled rule in the drain         67,167
+Request limit raised to 3 against 2 credits     protocol  invariant request limit                         5,940
+Same, with that invariant off                    protocol  state with no enabled rule in the drain         245,264
 ===============================================  ========  ==============================================  =========
+
+The last two rows were run on the current model and the others on earlier
+versions of it. A multicast queue of 1 list, which gave a state with no
+enabled rule under the limit of 5 (67,167 states), now passes with 2,300,558
+states, because no list waits for a credit.
 
 The broken R1 rule reproduces the review's case: one core reads a pending
 line a second time and opens a second entry. The broken quiescing rule
@@ -365,18 +378,19 @@ is served with the next frame's data.
 6 Runs
 ======
 
-The runs of ``make model`` on 4 threads are given in the following table.
+The runs of ``make model MODEL_THREADS=3`` (run r19) are given in the
+following table.
 
 ========  ==========  ============  ===========  ========
 Model     States      Rules fired   Time         Result
 ========  ==========  ============  ===========  ========
-protocol  2,681,448   13,701,986    41 s         no error
-pipeline  9,873,438   39,707,074    82 s         no error
+protocol  2,925,378   15,984,152    60 s         no error
+pipeline  9,873,438   39,707,074    109 s        no error
 ========  ==========  ============  ===========  ========
 
-The request limit and the two multicast lists cut the protocol model from
-6,163,480 states to 2,681,448, since a core can no longer hold a line and
-have two requests outstanding at once.
+The protocol model had 2,681,448 states under the limit of 5 with one
+credit per port and one stalling core. Two credits per port and a second
+stalling core give the present count.
 
 The protocol model at the suggested sizes (3 lines, input slots 2 deep, a
 separate request bus stage and a credit return stage) passed 61 million
@@ -403,6 +417,8 @@ The models leave out the following, and the testbench must cover them:
   response scheduler, which are free inputs;
 * eviction in the protocol model, which never occurs with 2 lines in 2 ways
   except after a parity fault (the pipeline model evicts with 3 lines);
-* a queue filled by several withholding cores, because only one core stalls,
-  so the last-entry claim (case M3) and its return on a miss are not reached
-  by ``make model``.
+* the cycles in which a returned credit has reached the port but not the
+  scheduler, since a credit return is one step in the model;
+* a queue filled by several withholding cores, because the bank's queue
+  holds 2 lines and the model has 2 cores. The request limit is checked per
+  core, which covers any number of them.

@@ -105,57 +105,32 @@ slots. A request is granted only when a response queue entry is free for it.
 The entry is reserved at A and released at C if the request misses, or once
 the line's beat 3 has left the queue.
 
-Two rules keep a core that stops returning line credits from taking a queue
-(case C5). The last free entry of a queue goes only to a core whose
-``sched_credit`` bit is set, that is, whose port holds a line credit not yet
-spent. A core whose bit is clear is granted only while it holds no entry in
-that bank. Because of the request limit of section 7, a core that has spent
-its credits has at most one request left, so it holds at most one entry in
-all the banks together.
+Every line that a bank queues or the staging buffer multicasts has a line
+credit waiting for it at the scheduler, because of the request limit of
+section 7. A port slice takes a request only while its core has fewer than
+``CORE_REQUEST_LIMIT`` requests without a returned line credit, and the limit
+equals the port's 4 line credits. Each request is answered by exactly one
+line, and a credit is spent only on a line for that core, so the requests of
+a core that have not yet been granted a line never outnumber the scheduler's
+credits for its port. A credit that the core returns reaches the scheduler
+two cycles after the port counts it, and a request taken on it reaches stage
+C four cycles after it is taken, so the two counts differ only while those
+requests are still on their way to a bank. No queued line and no waiter list
+can therefore wait for a credit. A line waits only for its port's and its
+bank's busy windows, whatever the core does with its credits.
 
-The first rule is not sufficient as the RTL stands (case M3). A bank
-registers ``sched_credit`` at its port and grants from that copy, and the
-scheduler does not learn that a bank has given the last entry against a
-credit. In the cycles between, the scheduler can spend the same credit on a
-multicast or on another bank's line, and the last entry then holds a line
-that its core cannot take. At depth 6 six cores that withhold credits fill a
-bank in this way. Five of them each take one of the other entries, as the
-second rule allows. The sixth is down to one credit with two requests left,
-one to this bank and one to another bank or waiting for a multicast. The
-first takes the last entry while the bit is still set and the second then
-spends the credit. The bank then grants nothing until one of the six returns
-a credit, and every other core's requests to it wait in their input slots
-until their skid buffers fill and ``core_req_ready`` falls.
-
-The design therefore requires the following rule, which is **not yet
-implemented** in the RTL:
-
-1. A grant at A that takes the last free entry claims one line credit of its
-   core in the same cycle. The scheduler counts a claimed credit as spent from
-   that cycle, and shows a credit to a bank on ``sched_credit`` only while no
-   other bank and no multicast can spend it before that bank's claim reaches
-   the scheduler.
-2. The claimed credit pays for the core's oldest line in that bank, which the
-   scheduler then grants without spending another credit.
-3. If the claiming request misses, merges or is rejected at C, the claim is
-   returned in the cycle in which its entry is released, and the credit can
-   be spent from the next cycle. Without this a core that returns every
-   credit could leave all of them claimed behind misses, and the multicasts
-   of its own fills would wait for ever.
-
-The rule needs a change of the bank partition. The arbiter reports each claim
-and each returned claim with its core on two new outputs, the response queue
-marks the entry that a claim pays for, and the bank sends that entry's line
-on a grant flagged as prepaid. In the top the scheduler counts claims per
-core and drives each bank's ``sched_credit`` from credits that no other bank
-can claim in the same cycles, for instance by showing a core's last credit to
-one bank at a time. The bank must then be synthesized, closed and signed off
-again. Until then a bank of the RTL can stall every core while six cores
-withhold credits at the instants shown above. Test
-``last_entry_credit_spent_by_multicast``, listed in the Weaver-GC Design
-Review, expects every request of the cores that return credits to complete in
-both of its forms. On the RTL as it stands both forms fail, because the other
-core's read of that bank is never answered (run r15).
+The bank keeps two rules from before the limit (case C5). The last free
+entry of a queue goes only to a core whose ``sched_credit`` bit is set, and
+a core whose bit is clear is granted only while it holds no entry in that
+bank. A bank judges both from a copy of ``sched_credit`` registered at its
+port, and the scheduler can spend that credit on a multicast or on another
+bank's line before the bank's grant is seen (case M3). Under a limit of 5
+this left lines that no credit could pay for, and six cores that withheld
+credits could fill a queue of 6 with them. Under the limit of 4 the credit
+spent elsewhere pays for another line of the same core, which lowers both
+counts by one, so the line in the last entry still has a credit. With the
+counts equal, a core whose bit is clear has no request at a bank except for
+a few cycles after it returns a credit, and the two rules act only then.
 
 A request leaves its input slot when it hits, merges or allocates, and the
 bank then returns the slot credit to the port slice on ``req_credit``. The
@@ -250,18 +225,32 @@ The fill path sustains one line per 4 cycles, against the L2's peak of one
 line per 2 cycles. The 64 staging slots absorb bursts and the fill credits
 pace the L2.
 
-A core that withholds line credits may stall only itself. Its unsent lines
-keep their staging slots and fill credits, and a line that waits for a
-multicast keeps its waiter list in the multicast queue. Each port slice
-therefore counts the requests of its core for which no line credit has come
-back, that is, the requests transferred less the credits returned, and holds
-``core_req_ready`` low while the count is ``CORE_REQUEST_LIMIT``, 5, the
-4 lines that the core can buffer and one more. A core returns one credit per
-line that it has taken, so once a core that withholds its credits has spent
-them it has at most one line that it cannot take. That line holds at most
-one waiter list, one staging slot and one fill credit. Seven such cores hold
-at most 7 of the 12 lists and 7 of the 64 slots, and the core that returns
-its credits keeps the rest (case M2).
+A core that withholds line credits may stall only itself. A line that
+waits for its core would keep its response queue entry, or its staging slot,
+fill credit and waiter list. Each port slice therefore counts the requests of
+its core for which no line credit has come back, that is, the requests
+transferred less the credits returned, and holds ``core_req_ready`` low while
+the count is ``CORE_REQUEST_LIMIT``. The limit is 4, equal to the port's line
+credits, so every line in flight has a credit at the scheduler (section 4)
+and is sent without the core returning one. What a core that stops returning
+credits holds is given in the following table.
+
+============================================= ==========================================
+Resource                                      Held by a core that withholds credits
+============================================= ==========================================
+Lines in its own buffers                      Up to 4, one per credit not returned
+Requests taken before it stopped              None left. Each is answered with one of
+                                              the credits it still holds
+Response queue entries, waiter lists, staging None, once those requests are answered
+slots and fill credits
+Input slots and skid buffer entries           None, once those requests are answered
+Further requests                              Held at its port by ``core_req_ready``
+                                              until it returns a credit
+============================================= ==========================================
+
+Any number of such cores leave every queue, list and slot to the cores that
+return credits. A command also never waits for them, because quiescing needs
+only the lines that are already paid for (case M1).
 
 A limit on outstanding lines alone does not give this. With 8 lines per core,
 8 x 8 = 64 slots would leave the last core its 8 slots, but 7 withholding
@@ -289,7 +278,10 @@ at most one grant every 4 cycles. Order between lines is free because every
 beat carries its tag, and a port without credit blocks only the lines for its
 core. Presenting a mask of cores rather than the oldest line lets four banks at
 one beat per cycle deliver one line per cycle when hits are spread (review
-finding R5). The target is at least 980 lines per 1,000 cycles.
+finding R5). The target is at least 980 lines per 1,000 cycles. The request
+limit of section 7 leaves each core 4 requests in flight, and the workload of
+the testbench gave 987 to 994 lines per 1,000 cycles over 20 random starts
+(run r19).
 
 A line is offered only once its hit is confirmed at C, not at grant, so a
 scheduler grant never meets a line that a miss has withdrawn at C (case C2).
@@ -1012,4 +1004,6 @@ At depths 4 and 5 some start states lock the scheduler into a rhythm in which
 a bank seldom holds a line for a free port, and the workload falls below the
 target of 980. ``RSP_QUEUE_DEPTH`` is therefore 6, which meets the target
 from every start state tried and brings a bank nearest its planned 25,000
-cells after mapping and buffering.
+cells after mapping and buffering. The table predates the request limit. With
+the limit of 4 the workload at depth 6 gave 987 to 994 lines per 1,000
+cycles over 20 random starts (run r19).

@@ -13,7 +13,7 @@ reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
 as chains along the strip) and is built through global route on that
 revision with 35 overflow left to the detailed router (runs/r18). The last top to be routed
 and signed off in full is the first pass of runs/r08, on the old RTL and die.
-The RTL is frozen at commit `c42ddd7`.
+The RTL is frozen at commit `ab01357`.
 
 ![Placed top level on the 5:1 strip](runs/weaver_gc_place_r13.png)
 
@@ -24,7 +24,7 @@ the following table. Each figure names the run or commit that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 995 to 999 over 20 random starts with the request limit | bench `+test=workload`, runs/r10 |
+| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 987 to 994 over 20 random starts with the request limit of 4 | bench `+test=workload`, runs/r19 |
 | Hit latency without contention | at most 14 cycles | 10 cycles, on every pair and on the far pairs (core 0 to bank 3, core 7 to bank 0) | bench `+test=latency`, runs/r10 |
 | BIST of all 34 macros | at most 8,000 cycles | 5,204 cycles | bench `+test=bist`, runs/r10 |
 | BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles, tag, data and staging faults named; top is a stand-in from its clock-tree database | `make exit-bist`, runs/r17 |
@@ -75,8 +75,8 @@ ASAP7 platform under `$FLOW_HOME`. The project's sign-off is the installed
 
 | Command | What it does |
 |---|---|
-| `make sim` | Builds the bench with Verilator and runs its twelve runs |
-| `make sim-open` | Runs the two tests of the last-entry credit claim, which the RTL does not implement yet and which stay out of sign-off (runs/r15) |
+| `make sim` | Builds the bench with Verilator and runs its fourteen runs |
+| `make sim-open` | Runs the tests of rules that the RTL does not implement yet, kept out of sign-off (none at present) |
 | `make coverage` | The same runs with line and branch coverage, failing below 90% |
 | `make exit-bist` | `+test=bist` and a run with one stuck bit in a tag, a data and a staging macro, on the RTL and on the final netlists of both levels (`EXIT_TOP_NETLIST` names another top netlist) |
 | `make model` | Runs both Murphi models with rumur (outside CI, about 3 minutes) |
@@ -119,17 +119,22 @@ pass for the reasons in each commit: `90908bb` registers `ctrl_phase` at the
 pins (runs/r08, -234.4 ps into the clock gate's enable), `a988745` ends the
 reset pipeline in a tree of one register per region (runs/r08, -220.4 ps of
 fan-out), `1105639` limits each core to 5 requests without a returned line
-credit (case M2 of doc/models.rst) and `c42ddd7` releases the ready
+credit (case M2 of doc/models.rst), `c42ddd7` releases the ready
 registers one reset stage ahead of the logic behind them (review finding
-F8). The RTL is frozen again at `c42ddd7`. The measured repeated-wire delay
+F8) and `ab01357` lowers the request limit to 4, equal to the line credits,
+so that no queued line waits for a core that withholds credits (review
+finding F1, runs/r19). The last change leaves the bank's synthesized netlist
+identical, and the top builds of runs/r16 and runs/r18 rest on `c42ddd7`.
+The RTL is frozen again at `ab01357`. The measured repeated-wire delay
 (0.42 ps/um on M6, runs/r09) gives a one-cycle segment longer than any run
 of the strip, so no transport stage was added and hit latency stays at 10
 cycles (Weaver-GC Specification, section 15.2).
 
 Closed: the specification, the interface, the integration notes and the
 review table, with the revision's own review (findings F1 to F10); both
-Murphi models; the testbench with twelve passing runs (workload 995 to 999
-lines per 1,000 cycles over 20 random starts, latency 10 on the far pairs),
+Murphi models; the testbench with fourteen passing runs (workload 987 to
+994 lines per 1,000 cycles over 20 random starts, latency 10 on the far
+pairs),
 99.7% line and 99.6% branch coverage; the bank partition from synthesis to
 GDS, signed off with SIGNOFF PASS (28 checks, runs/r16); the 5:1 strip of 842.4 x 168.48 um
 within the area goal; the designed top clock tree; the cause of both top
@@ -161,12 +166,6 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `signoff` command (`tool:` row in `signoff/pending`); `make
   signoff-drc-memories` stands in for that rule, with 0 markers on the
   placed top with the final bank and 22,560 with the memories left empty.
-- The last-entry credit claim of the Weaver-GC Specification, section 4, is
-  not implemented, since it needs a change of the signed-off bank. Six cores
-  that withhold credits at the instants of case M3 can stop every other
-  core's requests to one bank, which both forms of
-  `+test=last_entry_credit_spent_by_multicast` show under `make sim-open`
-  (runs/r15).
 - The BIST run on the final netlists passes with a stand-in top written
   from its clock-tree database (runs/r17). The exit criterion needs
   `make exit-bist` again on the routed top's netlist.
