@@ -502,7 +502,7 @@ Two requests to one bank in one cycle         Both are held in the bank's input 
 More misses in a bank than its 8 entries      Later misses wait in their input slots until an
                                               entry closes, then retry.
 Lines from several banks for one core         One line per 4 cycles per port, in free order.
-One core withholds line credits              Its accepted requests complete and it then
+One core withholds line credits               Its accepted requests complete and it then
                                               holds no response queue entry. The other
                                               cores stay within 10% of their throughput
                                               without the stall.

@@ -361,7 +361,7 @@ Near forward (op one ahead) removed              pipeline  forwarded valid diffe
 Same, with the forwarding checks off             pipeline  request behind a fill misses                    447
 Far forward (op two ahead) removed               pipeline  forwarded valid differs from sequential         930
 Fill writes its tag at C instead of T            pipeline  tag macro accessed twice in one cycle           271
-Request limit raised to 3 against 2 credits     protocol  invariant request limit                         5,940
+Request limit raised to 3 against 2 credits      protocol  invariant request limit                         5,940
 Same, with that invariant off                    protocol  state with no enabled rule in the drain         245,264
 ===============================================  ========  ==============================================  =========
 

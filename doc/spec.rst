@@ -235,18 +235,18 @@ credits, so every line in flight has a credit at the scheduler (section 4)
 and is sent without the core returning one. What a core that stops returning
 credits holds is given in the following table.
 
-============================================= ==========================================
-Resource                                      Held by a core that withholds credits
-============================================= ==========================================
-Lines in its own buffers                      Up to 4, one per credit not returned
-Requests taken before it stopped              None left. Each is answered with one of
-                                              the credits it still holds
-Response queue entries, waiter lists, staging None, once those requests are answered
-slots and fill credits
-Input slots and skid buffer entries           None, once those requests are answered
-Further requests                              Held at its port by ``core_req_ready``
-                                              until it returns a credit
-============================================= ==========================================
+======================================= ==============================================
+Resource                                Held by a core that withholds credits
+======================================= ==============================================
+Lines in its own buffers                Up to 4, one per credit not returned
+Requests taken before it stopped        None left. Each is answered with one of the
+                                        credits it still holds
+Response queue entries and waiter lists None, once those requests are answered
+Staging slots and fill credits          None, once those requests are answered
+Input slots and skid buffer entries     None, once those requests are answered
+Further requests                        Held at its port by ``core_req_ready`` until
+                                        it returns a credit
+======================================= ==============================================
 
 Any number of such cores leave every queue, list and slot to the cores that
 return credits. A command also never waits for them, because quiescing needs
