@@ -73,9 +73,7 @@
       "+test=credit_stall",
       "+test=staging",
       "+test=staging_held_by_stalled_core",
-      "+test=l2_reset",
-      "+test=last_entry_credit_spent_by_multicast",
-      "+test=claim_returned_on_miss"
+      "+test=l2_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -203,8 +203,8 @@ bench.
 ==== ======== ============================================ ========================================== =========================================== ============
 ID   Severity Failing case                                 Fix                                        Covered by                                  Status
 ==== ======== ============================================ ========================================== =========================================== ============
-F1   high     Six cores withhold line credits. Five each   Each port slice holds its core to 4        +test=last_entry_credit_spent_by_multicast  passes, r19
-              hold one hit in u_bank0's queue, as the rule requests without a returned credit, equal  in both forms, request_limit_ready in
+F1   high     Six cores withhold line credits. Five each   Each port slice holds its core to 4        last_entry_credit_spent_by_multicast in     passes, r19
+              hold one hit in u_bank0's queue, as the rule requests without a returned credit, equal  both forms and request_limit_ready, both in
               for a core without credit allows. The sixth, to its line credits (Specification         +test=credit_stall, protocol model with the
               down to one credit, reads a line cached in   sections 4 and 7). A credit that the       bank's sched_credit left free (make model)
               u_bank0 a cycle after a hit in u_bank1. The  scheduler spends elsewhere then pays for
@@ -224,8 +224,8 @@ F2   medium   A core whose bit is set takes several        None for the entry co
               and lose throughput.                         credits. The interface promises the other
                                                            cores at least 90% of their throughput
                                                            without the stall.
-F3   medium   A claim whose request then misses, merges or No claim is made. The request limit of F1  +test=claim_returned_on_miss                passes, r19
-              is rejected stays with the bank. A core that replaced the claim rule, so nothing stays
+F3   medium   A claim whose request then misses, merges or No claim is made. The request limit of F1  claim_returned_on_miss in                   passes, r19
+              is rejected stays with the bank. A core that replaced the claim rule, so nothing stays  +test=credit_stall
               returns every credit takes four last entries with a bank after a miss, merge or reject.
               with four misses, its claims hold all four
               credits, and the multicasts of its own fills

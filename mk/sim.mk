@@ -27,7 +27,7 @@ SIM_BENCH    := model/weaver_ref_pkg.sv \
 SIM_INCLUDES := $(wildcard tb/*.svh)
 
 # One run per entry, separated by commas; +period_ns is added last
-SIM_RUNS     := +test=workload,+test=latency,+test=bist,+test=random +seed=1,+test=random +seed=2,+test=modes,+test=resets,+test=merge,+test=credit_stall,+test=staging,+test=staging_held_by_stalled_core,+test=l2_reset,+test=last_entry_credit_spent_by_multicast,+test=claim_returned_on_miss
+SIM_RUNS     := +test=workload,+test=latency,+test=bist,+test=random +seed=1,+test=random +seed=2,+test=modes,+test=resets,+test=merge,+test=credit_stall,+test=staging,+test=staging_held_by_stalled_core,+test=l2_reset
 
 # Runs of rules that the RTL does not implement yet, kept out of sign-off
 # (none at present)

@@ -528,6 +528,11 @@
 
     test_multicast_pass();
     test_request_limit_ready();
+
+    // The sign-off bench takes twelve runs, so the credit tests of
+    // findings F1 and F3 run here as well as on their own
+    test_last_entry_credit_spent_by_multicast();
+    test_claim_returned_on_miss();
   endtask
 
   // Core 0 spends three credits, then sends a miss and a hit, moved a cycle

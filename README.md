@@ -75,7 +75,7 @@ ASAP7 platform under `$FLOW_HOME`. The project's sign-off is the installed
 
 | Command | What it does |
 |---|---|
-| `make sim` | Builds the bench with Verilator and runs its fourteen runs |
+| `make sim` | Builds the bench with Verilator and runs its twelve runs |
 | `make sim-open` | Runs the tests of rules that the RTL does not implement yet, kept out of sign-off (none at present) |
 | `make coverage` | The same runs with line and branch coverage, failing below 90% |
 | `make exit-bist` | `+test=bist` and a run with one stuck bit in a tag, a data and a staging macro, on the RTL and on the final netlists of both levels (`EXIT_TOP_NETLIST` names another top netlist) |
@@ -132,7 +132,7 @@ cycles (Weaver-GC Specification, section 15.2).
 
 Closed: the specification, the interface, the integration notes and the
 review table, with the revision's own review (findings F1 to F10); both
-Murphi models; the testbench with fourteen passing runs (workload 987 to
+Murphi models; the testbench with twelve passing runs (workload 987 to
 994 lines per 1,000 cycles over 20 random starts, latency 10 on the far
 pairs),
 99.7% line and 99.6% branch coverage; the bank partition from synthesis to
