@@ -150,7 +150,7 @@ edge this count, with both counted up to and including that edge, is at
 most 4, the port's line credits. ``core_req_ready`` is low in every cycle
 that begins with the count at 4, so a credit returned at an edge allows a
 transfer from the next edge on. Every accepted request then has a line
-credit for its response, so a core that withholds credits never holds a
+credit for its response, so a core that withholds credits never keeps a
 queue entry, staging slot or multicast list that other cores need.
 
 Hit latency is counted from the edge that transfers a request to the edge

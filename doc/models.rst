@@ -282,7 +282,8 @@ with one staging slot, one fill credit and one list. Case M3 then set it to
 4, equal to the credits, so a withholding core has no line that it cannot
 take and holds none of them once its accepted requests are answered.
 
-The multicast queue is the resource that decides the rule. A plain limit of
+Under the first limit the multicast queue was the resource that decided the
+rule. A plain limit of
 8 outstanding lines per core would leave the last core 8 of the 64 slots, but
 two withholding cores with 8 misses each fill the 12 lists, and then no fill
 header is sent and no directory entry closes. The protocol model now holds

@@ -77,6 +77,8 @@ r18   weaver_gc    c42ddd7      global route   -438.0    -265.4    -103.2    35 
 r18   weaver_gc    c42ddd7      detailed       \-        \-        \-        \-       40,864  7,593 um2
                                 route, first
                                 pass, stopped
+r19   weaver_bank  ab01357      synthesis      \-        \-        \-        \-       \-      \-
+r19   weaver_gc    ab01357      simulation     \-        \-        \-        \-       \-      \-
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -100,3 +102,4 @@ r18   weaver_gc    c42ddd7      detailed       \-        \-        \-        \- 
 - r16_revision_rebuild.rst: the bank rebuilt twice, the revised top to global route
 - r17_exit_bist.rst: BIST on the RTL and on the netlists, with a stand-in top
 - r18_top_bus_chains.rst: the top's buses rebuilt as chains, its global route converged
+- r19_request_limit.rst: the request limit lowered to the line credits (finding F1), the bank's netlist unchanged

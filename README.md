@@ -45,7 +45,7 @@ the following table. Each figure names the run or commit that produced it.
 | Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of 766 or 767; shift simulation passes through all 48 chains (31,659 flops) | `make signoff-scan`, runs/r08 |
 | Clock skew | at most 80 ps between registers at SS across both levels | 370.9 ps flat, routed (insertion 900.6 to 1,271.6 ps at SS); designed tree at the tree stage 100.9 ps flat on estimates (insertion 627.0 to 740.5 ps), banks alone 73.9 ps | `make signoff-skew`, runs/r08, runs/r12 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
-| Line and branch coverage | at least 90% | lines 99.7%, branches 99.6% | `make coverage`, runs/r15 |
+| Line and branch coverage | at least 90% | lines 99.3%, branches 99.3% | `make coverage`, runs/r19 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, rebuilt on the current scripts; top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, `signoff/pending` |
 
@@ -135,7 +135,7 @@ review table, with the revision's own review (findings F1 to F10); both
 Murphi models; the testbench with twelve passing runs (workload 987 to
 994 lines per 1,000 cycles over 20 random starts, latency 10 on the far
 pairs),
-99.7% line and 99.6% branch coverage; the bank partition from synthesis to
+99.3% line and 99.3% branch coverage; the bank partition from synthesis to
 GDS, signed off with SIGNOFF PASS (28 checks, runs/r16); the 5:1 strip of 842.4 x 168.48 um
 within the area goal; the designed top clock tree; the cause of both top
 DRC rules of runs/r08 (runs/r11); `make handoff` for both levels.
