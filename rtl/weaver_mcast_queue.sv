@@ -36,99 +36,172 @@ module weaver_mcast_queue
   input  logic [NUM_CORES-1:0]             update_mask
 );
 
-  localparam int INDEX_W = $clog2(DEPTH);
   localparam int LEVEL_W = $clog2(DEPTH + 1);
   localparam int TAGS_W  = NUM_CORES * CORE_TAG_W;
 
+  // A list stays in the entry it was pushed into until it is removed
   logic                  valid [DEPTH];
   logic                  armed [DEPTH];
   logic [SLOT_W-1:0]     slot  [DEPTH];
   logic [NUM_CORES-1:0]  mask  [DEPTH];
   logic [TAGS_W-1:0]     tag   [DEPTH];
 
+  // ahead[i][j] is kept for i < j only and is set while entry i holds the
+  // older list of the two
+  logic                  ahead [DEPTH][DEPTH];
+
+  // Every OR across the entries below is written as a reduction of a packed
+  // vector, so that it maps to a tree rather than a chain.
+
   // ==========================================================================
   // Pick
   // ==========================================================================
 
-  logic [DEPTH-1:0]    eligible;
-  logic [INDEX_W-1:0]  pick_index;
+  logic [DEPTH-1:0]      open_entry;
+  logic [DEPTH-1:0]      waiter_of [NUM_CORES];
+  logic [NUM_CORES-1:0]  waiting;
+  logic [DEPTH-1:0]      eligible;
+  logic [DEPTH-1:0]      older_than [DEPTH];
+  logic [DEPTH-1:0]      picked;
 
   always_comb begin
-    pick_index = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      eligible[i] = valid[i] && !armed[i] && ((mask[i] & credit) != '0);
+      open_entry[i] = valid[i] && !armed[i];
+      eligible[i]   = open_entry[i] && ((mask[i] & credit) != '0);
     end
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
-        pick_index = INDEX_W'(i);
+    for (int c = 0; c < NUM_CORES; c++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        waiter_of[c][i] = open_entry[i] && mask[i][c];
       end
+      waiting[c] = (waiter_of[c] != '0);
     end
   end
 
-  assign pick_valid = (eligible != '0);
-  assign pick_slot  = slot[pick_index];
-  assign pick_mask  = mask[pick_index];
+  // The cores with an open list come from registers alone, so the credits
+  // pass two gates to pick_valid, which the staging unit turns into
+  // pick_take within the cycle.
+  assign pick_valid = ((waiting & credit) != '0);
 
-  // A slot holds at most one list, so the match is one-hot
-  always_comb begin
-    find_tag = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (valid[i] && (slot[i] == find_slot)) begin
-        find_tag = find_tag | tag[i];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Entry updates before compaction
-  // ==========================================================================
-
-  logic                  next_valid [DEPTH];
-  logic                  next_armed [DEPTH];
-  logic [NUM_CORES-1:0]  next_mask  [DEPTH];
-  logic [DEPTH-1:0]      removed;
-  logic [DEPTH-1:0]      shift;
-
+  // An entry is picked when no eligible entry is older
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      next_valid[i] = valid[i];
-      next_armed[i] = armed[i];
-      next_mask[i]  = mask[i];
-      removed[i]    = 1'b0;
-      if (update_valid && valid[i] && (slot[i] == update_slot)) begin
-        next_armed[i] = 1'b0;
-        next_mask[i]  = update_mask;
-        if (update_mask == '0) begin
-          next_valid[i] = 1'b0;
-          removed[i]    = 1'b1;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j < i) begin
+          older_than[i][j] = ahead[j][i];
+        end else if (j > i) begin
+          older_than[i][j] = !ahead[i][j];
+        end else begin
+          older_than[i][j] = 1'b0;
         end
       end
-      if (release_valid && valid[i] && (slot[i] == release_slot)) begin
-        next_armed[i] = 1'b0;
-      end
-      if (pick_take && pick_valid && (pick_index == INDEX_W'(i))) begin
-        next_armed[i] = 1'b1;
-      end
+      picked[i] = eligible[i] && ((eligible & older_than[i]) == '0);
     end
   end
 
-  // Entries above a removed one move down by one
+  // Slot and mask read as zero while nothing is eligible
+  logic [DEPTH-1:0]  slot_bit [SLOT_W];
+  logic [DEPTH-1:0]  mask_bit [NUM_CORES];
+
+  always_comb begin
+    for (int b = 0; b < SLOT_W; b++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_bit[b][i] = picked[i] && slot[i][b];
+      end
+      pick_slot[b] = (slot_bit[b] != '0);
+    end
+    for (int c = 0; c < NUM_CORES; c++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        mask_bit[c][i] = picked[i] && mask[i][c];
+      end
+      pick_mask[c] = (mask_bit[c] != '0);
+    end
+  end
+
+  // ==========================================================================
+  // Find
+  // ==========================================================================
+
+  // A slot holds at most one list, so the match is one-hot
+  logic [DEPTH-1:0]  found;
+  logic [DEPTH-1:0]  tag_bit [TAGS_W];
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      shift[i] = 1'b0;
-      for (int j = 0; j <= i; j++) begin
-        shift[i] = shift[i] || removed[j];
+      found[i] = valid[i] && (slot[i] == find_slot);
+    end
+    for (int b = 0; b < TAGS_W; b++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        tag_bit[b][i] = found[i] && tag[i][b];
       end
+      find_tag[b] = (tag_bit[b] != '0);
     end
   end
 
   // ==========================================================================
-  // Compaction and push
+  // Free entry
   // ==========================================================================
 
-  logic [LEVEL_W-1:0]  push_position;
+  // The lowest free entry, from registered state alone. The staging unit
+  // pushes only into an entry it has reserved, so one is always free.
+  logic [DEPTH-1:0]  free;
+  logic [DEPTH-1:0]  below;
+  logic [DEPTH-1:0]  fill;
 
-  assign push_position = level - LEVEL_W'(removed != '0);
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      free[i] = !valid[i];
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        below[j] = (j < i);
+      end
+      fill[i] = push && free[i] && ((free & below) == '0);
+    end
+  end
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+
+  logic [DEPTH-1:0]  update_hit;
+  logic [DEPTH-1:0]  updated;
+  logic [DEPTH-1:0]  released;
+  logic [DEPTH-1:0]  removed;
+  logic              removal;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      update_hit[i] = valid[i] && (slot[i] == update_slot);
+      updated[i]    = update_valid && update_hit[i];
+      released[i]   = release_valid && valid[i] && (slot[i] == release_slot);
+      removed[i]    = updated[i] && (update_mask == '0);
+    end
+    removal = update_valid && (update_mask == '0) && (update_hit != '0);
+  end
+
+  // The level moves by one at most. Both neighbours are formed from the
+  // register alone, so a removal only selects between them.
+  logic [LEVEL_W-1:0]  level_up;
+  logic [LEVEL_W-1:0]  level_down;
+  logic [LEVEL_W-1:0]  level_next;
+
+  always_comb begin
+    logic carry;
+    logic borrow;
+    carry  = 1'b1;
+    borrow = 1'b1;
+    for (int k = 0; k < LEVEL_W; k++) begin
+      level_up[k]   = level[k] ^ carry;
+      level_down[k] = level[k] ^ borrow;
+      carry         = carry && level[k];
+      borrow        = borrow && !level[k];
+    end
+    if (removal) begin
+      level_next = push ? level : level_down;
+    end else begin
+      level_next = push ? level_up : level;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,17 +211,16 @@ module weaver_mcast_queue
         armed[i] <= 1'b0;
       end
     end else begin
-      level <= push_position + LEVEL_W'(push);
+      level <= level_next;
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && (push_position == LEVEL_W'(i))) begin
+        if (fill[i]) begin
           valid[i] <= 1'b1;
           armed[i] <= 1'b0;
-        end else if (shift[i]) begin
-          valid[i] <= (i < DEPTH - 1) ? next_valid[(i + 1) % DEPTH] : 1'b0;
-          armed[i] <= (i < DEPTH - 1) ? next_armed[(i + 1) % DEPTH] : 1'b0;
         end else begin
-          valid[i] <= next_valid[i];
-          armed[i] <= next_armed[i];
+          if (removed[i]) begin
+            valid[i] <= 1'b0;
+          end
+          armed[i] <= (pick_take && picked[i]) || (armed[i] && !updated[i] && !released[i]);
         end
       end
     end
@@ -156,16 +228,30 @@ module weaver_mcast_queue
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && (push_position == LEVEL_W'(i))) begin
+      if (fill[i]) begin
         slot[i] <= push_slot;
         mask[i] <= push_mask;
         tag[i]  <= push_tag;
-      end else if (shift[i] && (i < DEPTH - 1)) begin
-        slot[i] <= slot[(i + 1) % DEPTH];
-        mask[i] <= next_mask[(i + 1) % DEPTH];
-        tag[i]  <= tag[(i + 1) % DEPTH];
-      end else begin
-        mask[i] <= next_mask[i];
+      end else if (updated[i]) begin
+        mask[i] <= update_mask;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Age order
+  // ==========================================================================
+
+  // A pushed list is younger than every other entry, free ones included.
+  // The order of a free entry is never read.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (fill[j]) begin
+          ahead[i][j] <= 1'b1;
+        end else if (fill[i]) begin
+          ahead[i][j] <= 1'b0;
+        end
       end
     end
   end
