@@ -80,6 +80,8 @@ ASAP7 platform under `$FLOW_HOME`. The project's sign-off is the installed
 | `make coverage` | The same runs with line and branch coverage, failing below 90% |
 | `make exit-bist` | `+test=bist` and a run with one stuck bit in a tag, a data and a staging macro, on the RTL and on the final netlists of both levels (`EXIT_TOP_NETLIST` names another top netlist) |
 | `make model` | Runs both Murphi models with rumur (outside CI, about 3 minutes) |
+| `make prove-mcast` | Proves the multicast queue equal at its ports to the compacting queue it replaced, with sby (see Status) |
+| `make prove-mcast-selftest` | The same bounded check on a queue that picks the youngest list, which must fail |
 | `make place` | Builds `weaver_bank` to its final views, then places `weaver_gc` on them (`BANK_VIEW_STAGE=3_2_place` uses the placed bank's views) |
 | `make global-route-top` | Global route of the placed top with its congestion map |
 | `make final-bank`, `make final-top` | Scan, clock tree, routing, ECO, fill and GDS of one level, with the bank's views |
@@ -121,7 +123,19 @@ reset pipeline in a tree of one register per region (runs/r08, -220.4 ps of
 fan-out), `1105639` limits each core to 5 requests without a returned line
 credit (case M2 of doc/models.rst) and `c42ddd7` releases the ready
 registers one reset stage ahead of the logic behind them (review finding
-F8). The RTL is frozen again at `c42ddd7`. The measured repeated-wire delay
+F8). The RTL was frozen again at `c42ddd7`, and `0ba8b6d` then changed the
+multicast queue alone. The queue had been compacted every cycle, so a
+removal, the shift of the entries above it and the push position were
+decided in one cycle, about 30 gates into 528 tag registers (runs/r18). Each
+list now stays in the entry it was pushed into, a push takes the lowest free
+entry and a 12 x 12 age matrix gives the oldest eligible list. On the
+synthesized top at SS with an ideal clock, the worst path into the queue
+fell from 920.1 to 480.0 ps (commit `0ba8b6d`). The queue's ports behave
+as before cycle for cycle, except that `pick_slot` and `pick_mask` read zero
+while `pick_valid` is low, when the staging unit does not read them. `make
+prove-mcast` proves this against the old queue, bounded to 8 cycles at the
+real depth of 12 and by induction at a depth of 6, since the induction at 12
+did not finish in 30 minutes. The measured repeated-wire delay
 (0.42 ps/um on M6, runs/r09) gives a one-cycle segment longer than any run
 of the strip, so no transport stage was added and hit latency stays at 10
 cycles (Weaver-GC Specification, section 15.2).
@@ -147,9 +161,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   parasitics did not finish its first pass in 40 minutes, so the routed
   database's ECO is to repair slew and timing. Detailed route was stopped
   after its first pass (40,864 violations), and the ECO, GDS and sign-off
-  run of the revised top are not done. The deep logic into
-  the multicast queue's tags (528 endpoints, -92 ps at the tree stage) is
-  unchanged.
+  run of the revised top are not done. The multicast queue behind 528 of
+  the tree stage's failing endpoints (-92 ps) no longer compacts (commit
+  `0ba8b6d`), and the top has not yet been placed on it.
 - Top timing, clocks, transitions and DRC of the routed first pass stand in
   `signoff/pending` with the figures of runs/r08 until the revised top is
   routed. The designed tree gives 627.0 to 740.5 ps of insertion at SS and
