@@ -552,8 +552,8 @@ module weaver_staging
   assign mcast_want1 = shown_active && !mcast_issued[1] && !mcast_beat[1];
 
   // The queue takes grants and withdrawals one cycle late, which keeps the
-  // shown-list multiplexer off its compaction. The entry stays armed for that
-  // cycle, so it cannot be picked again in between.
+  // shown-list multiplexer off the queue's slot compares. The entry stays
+  // armed for that cycle, so it cannot be picked again in between.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mq_update  <= 1'b0;
