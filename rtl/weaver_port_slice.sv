@@ -139,12 +139,19 @@ module weaver_port_slice
     end
   end
 
-  // Ready is a register, so the skid buffer takes the request in flight
+  // Ready is a register, so the skid buffer takes the request in flight.
+  // Its count treats every taken request as pushed: a bypass needs an empty
+  // buffer, where both counts stay under 2, and the request's bank bits then
+  // stay off the path into the ready register.
+  logic [1:0]  ready_count;
+
+  assign ready_count = skid_count + 2'(take) - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (!ready_rst_n) begin
       core_req_ready <= 1'b0;
     end else begin
-      core_req_ready <= accept && (count_next < 2'd2) && (unpaid_next < UNPAID_W'(CORE_REQUEST_LIMIT));
+      core_req_ready <= accept && (ready_count < 2'd2) && (unpaid_next < UNPAID_W'(CORE_REQUEST_LIMIT));
     end
   end
 
@@ -296,5 +303,8 @@ module weaver_port_slice
 
   credit_for_request: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(rst_n, 8) || ((unpaid != '0) || !core_rsp_credit) && (unpaid <= UNPAID_W'(CORE_REQUEST_LIMIT)));
+
+  ready_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n, 8) || ((ready_count < 2'd2) == (count_next < 2'd2)));
 
 endmodule
