@@ -206,7 +206,9 @@ macro k. A request ahead of the fill in the pipeline merges into the entry
 before it closes, and a request behind it hits, so each line has one L2 read
 and one copy.
 
-The multicast queue holds up to 12 waiter lists. A fill header is sent only
+The multicast queue holds up to 12 waiter lists. A list stays in the entry
+it was pushed into until it is removed, and an age order over the entries
+gives the oldest list with a credited waiter. A fill header is sent only
 once an entry is reserved for its list. The scheduler grants a multicast
 to the ports of its mask that are free and hold a line credit. The four beats
 go out once on the 128-bit multicast bus. Every granted port slice loads them

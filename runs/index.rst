@@ -79,6 +79,15 @@ r18   weaver_gc    c42ddd7      detailed       \-        \-        \-        \- 
                                 pass, stopped
 r19   weaver_bank  ab01357      synthesis      \-        \-        \-        \-       \-      \-
 r19   weaver_gc    ab01357      simulation     \-        \-        \-        \-       \-      \-
+r20   weaver_gc    c42ddd7      detailed       \-        \-        \-        \-       239     7,593 um2
+                                route, pass
+                                14
+r20   weaver_bank  c42ddd7      ECO route      \-        \-        \-        \-       1,165   \-
+                                keeping wires,
+                                trial
+r20   weaver_gc    52e65ec      placed         -5.3      -0.01     +4.4      \-       \-      6,348 um2
+r20   weaver_gc    52e65ec      clock tree     -68.4     -0.75     +5.8      \-       \-      7,481 um2
+r20   weaver_gc    52e65ec      global route   -362.7    -132.9    -79.1     19       \-      7,481 um2
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -103,3 +112,4 @@ r19   weaver_gc    ab01357      simulation     \-        \-        \-        \- 
 - r17_exit_bist.rst: BIST on the RTL and on the netlists, with a stand-in top
 - r18_top_bus_chains.rst: the top's buses rebuilt as chains, its global route converged
 - r19_request_limit.rst: the request limit lowered to the line credits (finding F1), the bank's netlist unchanged
+- r20_top_detailed_route.rst: the top's detailed route to 239 violations, an ECO route keeping wires, the top on the changed RTL to global route

@@ -10,10 +10,12 @@ bank partition is signed off (SIGNOFF PASS, 28 checks), rebuilt from an
 empty folder on the current scripts with the figures of runs/r08 (runs/r16).
 The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
-as chains along the strip) and is built through global route on that
-revision with 35 overflow left to the detailed router (runs/r18). The last top to be routed
-and signed off in full is the first pass of runs/r08, on the old RTL and die.
-The RTL is frozen at commit `ab01357`.
+as chains along the strip). On the RTL of commit `c42ddd7` its detailed
+route converged to a few hundred violations in four hours without
+finishing (runs/r20), and on the current RTL it is built through global
+route with 19 overflow (runs/r20). The last top to be routed and signed off
+in full is the first pass of runs/r08, on the old RTL and die. The RTL is
+frozen at commit `52e65ec`.
 
 ![Placed top level on the 5:1 strip](runs/weaver_gc_place_r13.png)
 
@@ -37,8 +39,9 @@ the following table. Each figure names the run or commit that produced it.
 | Top hold, routed, extracted (first pass) | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -82.7 ps flat at FF | `signoff run`, runs/r08 |
 | Top routing and DRC (first pass) | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
 | Die | 5:1 strip, at most 142,000 um2 | 842.4 x 168.48 um (5.0:1), 141,928 um2, placed | runs/r13, runs/r16 |
-| Top setup at SS, revised RTL and strip | met in every mode | -28.5 ps placed, -89.9 ps after the clock tree (flow estimates), -438.0 ps on global route's parasitics before repair | runs/r18 |
-| Top global route | reported | 35 overflow after ten rounds in 14 minutes (was not converging: 495,403 after three) | runs/r18 |
+| Top setup at SS, revised RTL and strip | met in every mode | -5.3 ps placed, -68.4 ps after the clock tree (flow estimates), -362.7 ps on global route's parasitics before repair, on `52e65ec` (-438.0 ps on `c42ddd7`, runs/r18) | runs/r20 |
+| Top global route | reported | 19 overflow on `52e65ec` in 13 minutes (35 on `c42ddd7`; was not converging: 495,403 after three rounds) | runs/r20, runs/r18 |
+| Top detailed route | no violation | 203 violations after 16 passes and about four hours on `c42ddd7`, not finished | runs/r20 |
 | SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
@@ -137,8 +140,13 @@ queue's ports behave as before cycle for cycle, except that `pick_slot` and
 `pick_mask` read zero while `pick_valid` is low, when the staging unit does
 not read them. `make prove-mcast` proves this against the old queue,
 bounded to 8 cycles at the real depth of 12 and by induction at a depth of
-6, since the induction at 12 did not finish in 30 minutes. The top builds of
-runs/r16 and runs/r18 rest on `c42ddd7`. The measured repeated-wire delay
+6, since the induction at 12 did not finish in 30 minutes. `fd4ac7e` counts
+every taken request as pushed in the ready register's count, which agrees
+with the skid buffer's count below 2 for every input (assertion
+`ready_count_matches`); synthesis still builds it from the shared count, so
+the request's bank bits stay on that path in the netlist (runs/r20). The top
+builds of runs/r16 and runs/r18 rest on `c42ddd7`, and the second build of
+runs/r20 on `52e65ec`. The measured repeated-wire delay
 (0.42 ps/um on M6, runs/r09) gives a one-cycle segment longer than any run
 of the strip, so no transport stage was added and hit latency stays at 10
 cycles (Weaver-GC Specification, section 15.2).
@@ -155,19 +163,20 @@ DRC rules of runs/r08 (runs/r11); `make handoff` for both levels.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The top on the revised RTL and the 5:1 strip is not yet routed in
-  detail. Its buses were placed with buffer trees that crossed the strip
-  three or four times; rebuilt as chains, they cross the middle 1,636
-  times instead of 2,322, and global route converges to 35 overflow in
-  14 minutes once the north band's M2 and M4 keep their tracks (runs/r18).
-  Setup reads -438.0 ps at SS on the route's parasitics before repair,
-  mostly weak placement buffers on wide nets. Repair on the route's
-  parasitics did not finish its first pass in 40 minutes, so the routed
-  database's ECO is to repair slew and timing. Detailed route was stopped
-  after its first pass (40,864 violations), and the ECO, GDS and sign-off
-  run of the revised top are not done. The multicast queue behind 528 of
-  the tree stage's failing endpoints (-92 ps) no longer compacts (commit
-  `0ba8b6d`), and the top has not yet been placed on it.
+- The top on the revised RTL and the 5:1 strip is not yet routed. Its
+  buses are built as chains along the strip, which cross the middle 1,636
+  times instead of 2,322 (runs/r18). On the RTL of `c42ddd7` detailed route
+  came down from 40,864 violations to 203 in 16 passes and about four
+  hours, mostly on M2 in the north band, and had not finished (runs/r20).
+  On the current RTL the top places at -5.3 ps, reads -68.4 ps after the
+  clock tree (TNS -0.75 ns, against -36.7 ns before the multicast queue
+  changed) and -362.7 ps on its global route's parasitics before repair,
+  with 19 overflow. The worst paths run from core 7's request bank bits
+  into its credit counters and ready register, whose logic is placed away
+  from its pins, and along the long response and fill buses, which the
+  routed database's ECO is to repair. That ECO routes every net again: a
+  variant keeping the wires of untouched nets left 1,165 violations on the
+  bank (runs/r20), so the top's ECO needs about four hours of routing.
 - Top timing, clocks, transitions and DRC of the routed first pass stand in
   `signoff/pending` with the figures of runs/r08 until the revised top is
   routed. The designed tree gives 627.0 to 740.5 ps of insertion at SS and
