@@ -168,6 +168,12 @@ module weaver_tb_scoreboard
   // drives both resets well clear of the synchronizers' setup window, so
   // the counts are exact. An output still high one edge before its count
   // shows that the count is not shorter.
+  //
+  // Edges are counted at the rising edge. The first clk edge after power-on
+  // is not counted as a clk_ctrl edge, since no edge has yet sampled
+  // ctrl_phase and the gate's enable register is not reset. The falling
+  // edge at time 0 that a random start value of clk gives counts for
+  // neither clock.
   localparam int READY_RESET_EDGES  = 4;
   localparam int OUTPUT_RESET_EDGES = 5;
   localparam int CSR_READY_EDGES    = 2;
@@ -175,6 +181,7 @@ module weaver_tb_scoreboard
 
   int       core_low_edges;
   int       ctrl_low_edges;
+  bit       clk_edge_seen;
   bit [3:0] edge_reported;
   bit [1:0] csr_edge_reported;
 
@@ -188,8 +195,25 @@ module weaver_tb_scoreboard
   initial begin
     core_low_edges    = 0;
     ctrl_low_edges    = 0;
+    clk_edge_seen     = 1'b0;
     edge_reported     = '0;
     csr_edge_reported = '0;
+  end
+
+  // ctrl_phase still holds the value of the cycle that this edge ends
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_low_edges++;
+    else
+      core_low_edges = 0;
+    if (!ctrl_rst_n) begin
+      if (ctrl_phase && clk_edge_seen)
+        ctrl_low_edges++;
+    end
+    else begin
+      ctrl_low_edges = 0;
+    end
+    clk_edge_seen = 1'b1;
   end
 
   always @(negedge clk) begin
@@ -217,11 +241,9 @@ module weaver_tb_scoreboard
         edge_reported[0] |= core_req_ready != 0;
       if (core_low_edges >= OUTPUT_RESET_EDGES)
         edge_reported[3:1] |= {l2_fill_credit, l2_req_valid, core_rsp_valid != 0};
-      core_low_edges++;
     end
     else begin
-      core_low_edges = 0;
-      edge_reported  = '0;
+      edge_reported = '0;
     end
 
     // clk_ctrl edges that ended earlier cycles and sampled ctrl_rst_n low
@@ -242,11 +264,8 @@ module weaver_tb_scoreboard
         csr_edge_reported[0] |= csr_awready || csr_wready || csr_arready;
       if (ctrl_low_edges >= CSR_VALID_EDGES)
         csr_edge_reported[1] |= csr_bvalid || csr_rvalid;
-      if (ctrl_phase)
-        ctrl_low_edges++;
     end
     else begin
-      ctrl_low_edges    = 0;
       csr_edge_reported = '0;
     end
   end
