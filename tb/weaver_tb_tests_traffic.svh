@@ -628,6 +628,7 @@
       fail($sformatf("staging: only %0d fills back to back", l2_back_to_back - back_to_back));
 
     test_multicast_hold();
+    test_multicast_backlog();
   endtask
 
   // ==========================================================================
@@ -739,4 +740,104 @@
     if (joint < JOINT_MIN)
       fail($sformatf("multicast hold: %0d of %0d shared lines reached both cores together, at least %0d expected",
                      joint, ROUNDS, JOINT_MIN));
+  endtask
+
+  // ==========================================================================
+  // Waiter lists queued behind slow credit returns
+  // ==========================================================================
+
+  // Each core sends its misses with hits between them and returns credits
+  // slowly, so its port is often busy and all of its credits are often in
+  // use. The cores of each batch miss on the same new lines in varied
+  // groups, and the L2 holds the fills and sends them back to back, so
+  // that several waiter lists queue at once and many are granted in parts.
+  // Every core that asked must receive the line exactly once, each line
+  // must be read from the L2 once, and every request must be answered.
+  task automatic test_multicast_backlog();
+    localparam int BATCHES    = 8;
+    localparam int BATCH      = 12;
+    localparam int HITS_AFTER = 2;
+    logic [33:0]          line;
+    logic [CORES-1:0]     mask [BATCH];
+    longint               earlier [CORES];
+    longint               expected [CORES];
+    int                   requests_sent;
+    int                   split;
+    int                   shared;
+    int                   hit_index;
+
+    stop_generators();
+    l2_ready_pct  = 100;
+    l2_delay_min  = 0;
+    l2_delay_max  = 6;
+    l2_hold_fills = 1'b1;
+    for (int core = 0; core < CORES; core++) begin
+      consume_min[core] = 2 + 2 * core;
+      consume_max[core] = 12 + 6 * core;
+      earlier[core]     = lines[core];
+      expected[core]    = 0;
+    end
+
+    requests_sent = 0;
+    split     = 0;
+    shared    = 0;
+    hit_index = 0;
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      // Two to eight cores per line, core 1 in every other one
+      for (int k = 0; k < BATCH; k++) begin
+        do
+          mask[k] = CORES'($urandom);
+        while ($countones(mask[k]) < 2);
+        if (k % 2 == 0)
+          mask[k][1] = 1'b1;
+      end
+
+      for (int k = 0; k < BATCH; k++)
+        for (int core = 0; core < CORES; core++)
+          if (mask[k][core]) begin
+            push_directed(core, make_addr(k % BANKS, 40 + k / BANKS, 14000 + 16 * batch), -1);
+            for (int i = 0; i < HITS_AFTER; i++) begin
+              push_directed(core, pool_addr(hit_index % BANKS, hit_index / BANKS), -1);
+              hit_index++;
+            end
+            expected[core] += 1 + HITS_AFTER;
+            requests_sent++;
+          end
+      wait_idle(8000, $sformatf("multicast backlog, batch %0d", batch));
+
+      for (int k = 0; k < BATCH; k++) begin
+        longint first;
+        bit     parts;
+        line  = make_addr(k % BANKS, 40 + k / BANKS, 14000 + 16 * batch);
+        first = -1;
+        parts = 1'b0;
+        if (reads_of(line) != 1)
+          fail($sformatf("multicast backlog: line 0x%09h read %0d times from the L2, expected once",
+                         line, reads_of(line)));
+        for (int core = 0; core < CORES; core++)
+          if (mask[k][core]) begin
+            if (!arrived_at[core].exists(line))
+              fail($sformatf("multicast backlog: core %0d never received line 0x%09h", core, line));
+            else if (first < 0)
+              first = arrived_at[core][line];
+            else if (arrived_at[core][line] != first)
+              parts = 1'b1;
+          end
+        split += parts;
+      end
+      shared += BATCH;
+    end
+    l2_hold_fills = 1'b0;
+    l2_delay_min  = 10;
+    l2_delay_max  = 60;
+
+    for (int core = 0; core < CORES; core++) begin
+      consume_min[core] = 1;
+      consume_max[core] = 3;
+      if (lines[core] - earlier[core] != expected[core])
+        fail($sformatf("multicast backlog: core %0d received %0d lines, expected %0d",
+                       core, lines[core] - earlier[core], expected[core]));
+    end
+    $display("staging: %0d requests for %0d lines shared under slow credit returns, %0d lines reached their cores in more than one cycle",
+             requests_sent, shared, split);
   endtask
