@@ -79,6 +79,7 @@ r18   weaver_gc    c42ddd7      detailed       \-        \-        \-        \- 
                                 pass, stopped
 r19   weaver_bank  ab01357      synthesis      \-        \-        \-        \-       \-      \-
 r19   weaver_gc    ab01357      simulation     \-        \-        \-        \-       \-      \-
+r21   weaver_gc    ab01357      simulation     \-        \-        \-        \-       \-      \-
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -103,3 +104,4 @@ r19   weaver_gc    ab01357      simulation     \-        \-        \-        \- 
 - r17_exit_bist.rst: BIST on the RTL and on the netlists, with a stand-in top
 - r18_top_bus_chains.rst: the top's buses rebuilt as chains, its global route converged
 - r19_request_limit.rst: the request limit lowered to the line credits (finding F1), the bank's netlist unchanged
+- r21_withdraw_tests.rst: multicast tests under slow credit returns, the withdrawal argued unreachable, the power-on reset count of the bench corrected

@@ -168,9 +168,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   placed top with the final bank and 22,560 with the memories left empty.
 - The mutant check at the top catches 24 of 30 mutants over all modules
   against 26 since the request limit of 4, because no list waits in the
-  multicast queue for a withholding core any more. Two of the five new
-  survivors are in the multicast withdrawal, which the limit appears to
-  leave unreachable (runs/r19, `signoff/pending`).
+  multicast queue for a withholding core any more (runs/r19). Tests of
+  shared lines under slow credit returns did not change the count. Two of
+  the five new survivors are in the multicast withdrawal, which no
+  sequence the interface allows reaches, and two act at a queue entry
+  deeper than the 6 lists reached in any run (runs/r21, `signoff/pending`).
 - The BIST run on the final netlists passes with a stand-in top written
   from its clock-tree database (runs/r17). The exit criterion needs
   `make exit-bist` again on the routed top's netlist.
