@@ -750,7 +750,7 @@
   // slowly, so its port is often busy and all of its credits are often in
   // use. The cores of each batch miss on the same new lines in varied
   // groups, and the L2 holds the fills and sends them back to back, so
-  // that several waiter lists queue at once and many are granted in parts.
+  // that several waiter lists queue at once and some are granted in parts.
   // Every core that asked must receive the line exactly once, each line
   // must be read from the L2 once, and every request must be answered.
   task automatic test_multicast_backlog();
@@ -779,9 +779,9 @@
     end
 
     requests_sent = 0;
-    split     = 0;
-    shared    = 0;
-    hit_index = 0;
+    split         = 0;
+    shared        = 0;
+    hit_index     = 0;
     for (int batch = 0; batch < BATCHES; batch++) begin
       // Two to eight cores per line, core 1 in every other one
       for (int k = 0; k < BATCH; k++) begin
