@@ -110,6 +110,10 @@ Both runs                  all zeros and ones all pass
 4 Results
 =========
 
+The runs of this section used the bench of commit ``8149309``. The
+commit after it changes only the alignment and a comment of the new
+section.
+
 Every run of ``make sim`` passes, with the figures of run r19 (workload
 990, latency 10, BIST 5,204 cycles, random 903 and 885 lines per 1,000
 cycles). ``make coverage`` passes with 99.3% of lines and 99.3% of branches,
@@ -163,7 +167,7 @@ build/so_wd`` on the twelve runs:
 Each new check failed on a copy of the RTL with one change, built apart
 from the repository with the committed bench and run from the bench's own
 start state. The copies are not kept. The checks and their first lines are
-given in the following table, the first two for the new section.
+given in the following table, the first three for the new section.
 
 ================================ ====================================== =================================================================
 Check                            Broken input                           First lines reported
@@ -172,16 +176,14 @@ Line read once                   Valid bit never set in sets 40 to 42   ``multic
                                  (later requests miss again)            expected once``, the first failure of the run
 Every waiting core served        Remaining mask of a partly granted     ``multicast backlog: core 0 never received line 0x00036b0a0``,
                                  list written back as empty             after the drain of the first section failed on the same copy
+Line count per core              The same, once only, for the first     ``multicast backlog: core 4 received 173 lines, expected 174``,
+                                 partly granted list after cycle 8,000  after ``core 4 never received line 0x00036d0a6``
 AXI4-Lite readies at power-on    Readies reset from ``csr_rst_n``, one  ``AXI4-Lite readies 010 (aw w ar) after 2 clk_ctrl edges with
                                  ``clk_ctrl`` stage late                ctrl_rst_n low, expected 0 from 2`` at cycle 5, seeds 11, 18, 19,
                                                                         20 and 25 of 30, and in ``+test=resets`` at cycle 835
 ``core_req_ready`` at power-on   Slice ready registers reset from the   ``core_req_ready 0x37 after 4 edges with rst_n low, expected 0
                                  second pipeline stage, one edge late   from 4`` at cycle 4 with seed 11, and in ``+test=resets``
 ================================ ====================================== =================================================================
-
-The per-core line count at the end of the new section was not seen
-failing. The bench prints only its first 20 failures, and on the copy with
-the empty mask it came later, so this check stands unverified.
 
 6 Not run
 =========
