@@ -79,9 +79,9 @@ r18   weaver_gc    c42ddd7      detailed       \-        \-        \-        \- 
                                 pass, stopped
 r19   weaver_bank  ab01357      synthesis      \-        \-        \-        \-       \-      \-
 r19   weaver_gc    ab01357      simulation     \-        \-        \-        \-       \-      \-
-r20   weaver_gc    c42ddd7      detailed       \-        \-        \-        \-       239     7,593 um2
+r20   weaver_gc    c42ddd7      detailed       \-        \-        \-        \-       201     7,593 um2
                                 route, pass
-                                14
+                                16, stopped
 r20   weaver_bank  c42ddd7      ECO route      \-        \-        \-        \-       1,165   \-
                                 keeping wires,
                                 trial
@@ -113,5 +113,5 @@ r21   weaver_gc    ab01357      simulation     \-        \-        \-        \- 
 - r17_exit_bist.rst: BIST on the RTL and on the netlists, with a stand-in top
 - r18_top_bus_chains.rst: the top's buses rebuilt as chains, its global route converged
 - r19_request_limit.rst: the request limit lowered to the line credits (finding F1), the bank's netlist unchanged
-- r20_top_detailed_route.rst: the top's detailed route to 239 violations, an ECO route keeping wires, the top on the changed RTL to global route
+- r20_top_detailed_route.rst: the top's detailed route stalled at 201 violations, an ECO route keeping wires, the top on the changed RTL to global route
 - r21_withdraw_tests.rst: multicast tests under slow credit returns, the withdrawal argued unreachable, the power-on reset count of the bench corrected

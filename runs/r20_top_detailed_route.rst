@@ -24,29 +24,31 @@ through global route. Both top builds use the final bank views of run r16.
 ====================================
 
 The router's violation count after each pass is given in the following
-table. Its first pass took 22 minutes and 22.2 GB at its peak, and the
-later passes 7 to 14 minutes each.
+table. Its first pass took 22 minutes and 22.9 GB at its peak, and the
+later passes 7 to 28 minutes each.
 
 ===== =========== ===== ===========
 Pass  Violations  Pass  Violations
 ===== =========== ===== ===========
-0     40,864      8     1,011
-1     14,153      9     866
-2     13,339      10    577
-3     4,015       11    424
-4     2,422       12    284
-5     1,826       13    266
-6     1,523       14    239
-7     1,318
+0     40,864      9     866
+1     14,153      10    577
+2     13,339      11    424
+3     4,015       12    284
+4     2,422       13    266
+5     1,826       14    239
+6     1,523       15    203
+7     1,318       16    201
+8     1,011
 ===== =========== ===== ===========
 
 The violations of the first pass lay mostly on M2 in the north band
 (end-of-line keep-out 10,080, shorts 3,667). From pass 10 on, the router
 used about two of its eight threads, since few windows held violations, and
-each pass removed only about a tenth of what was left. After pass 14 the 239
-violations were still mostly on M2 (end-of-line keep-out 93, shorts 47,
-end-of-line 24), with M4 next (keep-out 12, shorts 8). Wire length stayed at
-1,730,584 um, against 1,946,228 um of global route guides.
+each pass removed only about a tenth of what was left, and pass 16 (28
+minutes) removed two. The route was stopped after pass 16, four and a half
+hours in, with 201 violations: 153 on M2 (end-of-line keep-out 78, shorts
+44, end-of-line 21, spacing 10), 19 on M4 and 18 on M3. Wire length stayed
+at 1,730,597 um, against 1,946,228 um of global route guides.
 
 The router's report after pass 10 places all of its 577 violations in the
 north band (y above 140 um), 543 of them in three spots: x of 450 to 500 um (265), 350
@@ -65,8 +67,8 @@ Band, x (um)     Cells   Cell area  Share of band Largest groups
 150 to 250       3,672   666 um2    21%           wire 504, port slices 271
 ================ ======= ========== ============= =============================
 
-The route was still running at the time of this record (section 6), so this build has no
-routed database, GDS or sign-off run.
+The route was stopped, so this build has no routed database, GDS or
+sign-off run.
 
 3 ECO route keeping wires
 =========================
@@ -134,20 +136,57 @@ enables (74), all on the long buses, which the ECO repairs for slew.
 ``weaver_gc_congestion_m6_r20.png`` shows M6 use after global route of this
 build.
 
-5 Conclusions
+5 Checks on the changed RTL
+===========================
+
+On the merged sources (RTL of 52e65ec, bench of run r21), ``make sim``
+passes its twelve runs (workload 990 lines per 1,000 cycles, conflicts 892
+and 899) and ``make coverage`` reads 99.4% of lines and 99.4% of branches.
+The mutant check at the top catches 25 of 30 over all modules against 26
+and 16 of 20 in control logic against 14. The survivors over all modules
+are a bit of the scheduler's ``all_credit``, ``phase_q`` in
+``weaver_gc.sv``, ``command_ack`` in the quiesce unit, a constant of the
+multicast queue's ``armed`` write and a port slice's ``idle``.
+
+The bank's synthesized netlist is unchanged by the request limit (same
+SHA-256 as the signed-off one, 23,364 cells in the flow's count), so its
+stages were restamped and not rebuilt. Its whole sign-off run on these
+sources (4 jobs, 27 minutes) gave SIGNOFF FAIL with 27 checks passed.
+``record`` failed on the conflict throughput (900 against the recorded 881
+lines per 1,000 cycles, 2% allowed). ``gatesim`` failed ``+test=resets``
+from seed 1 on both netlists, and again when run alone after the bench fix
+of run r21:
+
+- synthesized netlist: ``core_req_ready never high after 3 edges of rst_n
+  low``, a check that the test's traffic caught the ready high one edge
+  before its reset count in at least one of 8 rounds (0 of 8 here). Under
+  the request limit a core's ready is low more often.
+- final netlist: ``unmapped address 0x020 reads 0x57474331 during traffic``
+  during the test of ``ctrl_rst_n`` alone, a read of an unmapped address
+  answered with the ID value.
+
+``+test=resets`` passes on the RTL from seeds 1 to 30 and from all ones.
+The cause of the second failure was not found in this run.
+
+6 Conclusions
 =============
 
-The revised top's detailed route converges at 8 threads, but slowly at its
-tail: about four hours to a few hundred violations, mostly on M2 in the
-north band. The changed RTL removes the multicast queue's failures, and the
-next build's worst path is core 7's credit logic, placed away from its
-pins. The top's ECO needs a routing step that a session can afford.
+The revised top's detailed route comes down from 40,864 to about 200
+violations in four hours and then stalls, all of them in the north band
+where the staging unit and the port slices' registers crowd M2. The band's
+cell density at those spots (34 to 46% of the band's area in cells, before
+fill) is the cause to remove before the next detailed route. The changed
+RTL removes the multicast queue's failures, and the next build's worst path
+is core 7's credit logic, placed away from its pins. The top's ECO needs a
+routing step that a session can afford.
 
-6 Not run or not finished
+7 Not run or not finished
 =========================
 
-- The fourth build's detailed route had not finished at the time of this
-  record, so no routed database, ECO, GDS or sign-off run of the revised top
-  exists.
+- The fourth build's detailed route was stopped after pass 16 at 201
+  violations, when passes no longer removed them, so no routed database,
+  ECO, GDS or sign-off run of the revised top exists.
 - The top on commit 52e65ec was not routed in detail.
 - The ECO route variant of section 3 is not in the repository.
+- The two ``gatesim`` failures of section 5 were not debugged, and the
+  bank's figures were not recorded again.

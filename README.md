@@ -6,13 +6,15 @@ misses to the same line into one L2 read, and multicasts each fill to every
 waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
-bank partition is signed off (SIGNOFF PASS, 28 checks), rebuilt from an
-empty folder on the current scripts with the figures of runs/r08 (runs/r16).
+bank partition was signed off on the RTL of `c42ddd7` (SIGNOFF PASS, 28
+checks), rebuilt from an empty folder with the figures of runs/r08
+(runs/r16). On the current RTL its netlist is unchanged, but its whole run
+fails two checks that the top's bench decides: `gatesim` (`+test=resets`
+from one random start on each netlist) and `record` (runs/r20).
 The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
 as chains along the strip). On the RTL of commit `c42ddd7` its detailed
-route converged to a few hundred violations in four hours without
-finishing (runs/r20), and on the current RTL it is built through global
+route stalled at 201 violations after four and a half hours (runs/r20), and on the current RTL it is built through global
 route with 19 overflow (runs/r20). The last top to be routed and signed off
 in full is the first pass of runs/r08, on the old RTL and die. The RTL is
 frozen at commit `52e65ec`.
@@ -41,16 +43,16 @@ the following table. Each figure names the run or commit that produced it.
 | Die | 5:1 strip, at most 142,000 um2 | 842.4 x 168.48 um (5.0:1), 141,928 um2, placed | runs/r13, runs/r16 |
 | Top setup at SS, revised RTL and strip | met in every mode | -5.3 ps placed, -68.4 ps after the clock tree (flow estimates), -362.7 ps on global route's parasitics before repair, on `52e65ec` (-438.0 ps on `c42ddd7`, runs/r18) | runs/r20 |
 | Top global route | reported | 19 overflow on `52e65ec` in 13 minutes (35 on `c42ddd7`; was not converging: 495,403 after three rounds) | runs/r20, runs/r18 |
-| Top detailed route | no violation | 203 violations after 16 passes and about four hours on `c42ddd7`, not finished | runs/r20 |
+| Top detailed route | no violation | 201 violations after 17 passes and four and a half hours on `c42ddd7`, stalled and stopped | runs/r20 |
 | SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
 | Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of 766 or 767; shift simulation passes through all 48 chains (31,659 flops) | `make signoff-scan`, runs/r08 |
 | Clock skew | at most 80 ps between registers at SS across both levels | 370.9 ps flat, routed (insertion 900.6 to 1,271.6 ps at SS); designed tree at the tree stage 100.9 ps flat on estimates (insertion 627.0 to 740.5 ps), banks alone 73.9 ps | `make signoff-skew`, runs/r08, runs/r12 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
-| Line and branch coverage | at least 90% | lines 99.3%, branches 99.3% | `make coverage`, runs/r19 |
+| Line and branch coverage | at least 90% | lines 99.4%, branches 99.4% | `make coverage` on the current RTL, runs/r20 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, rebuilt on the current scripts; top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, `signoff/pending` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on `c42ddd7` (runs/r16); SIGNOFF FAIL on the current RTL, 27 checks passed, `gatesim` and `record` failed (runs/r20); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -156,8 +158,8 @@ review table, with the revision's own review (findings F1 to F10); both
 Murphi models; the testbench with twelve passing runs (workload 987 to
 994 lines per 1,000 cycles over 20 random starts, latency 10 on the far
 pairs),
-99.3% line and 99.3% branch coverage; the bank partition from synthesis to
-GDS, signed off with SIGNOFF PASS (28 checks, runs/r16); the 5:1 strip of 842.4 x 168.48 um
+99.4% line and 99.4% branch coverage; the bank partition from synthesis to
+GDS, signed off with SIGNOFF PASS on `c42ddd7` (28 checks, runs/r16); the 5:1 strip of 842.4 x 168.48 um
 within the area goal; the designed top clock tree; the cause of both top
 DRC rules of runs/r08 (runs/r11); `make handoff` for both levels.
 
@@ -166,8 +168,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - The top on the revised RTL and the 5:1 strip is not yet routed. Its
   buses are built as chains along the strip, which cross the middle 1,636
   times instead of 2,322 (runs/r18). On the RTL of `c42ddd7` detailed route
-  came down from 40,864 violations to 203 in 16 passes and about four
-  hours, mostly on M2 in the north band, and had not finished (runs/r20).
+  came down from 40,864 violations to 201 in 17 passes and four and a half
+  hours, then stalled, all in the north band where the staging unit and
+  the port slices crowd M2, and was stopped (runs/r20).
   On the current RTL the top places at -5.3 ps, reads -68.4 ps after the
   clock tree (TNS -0.75 ns, against -36.7 ns before the multicast queue
   changed) and -362.7 ps on its global route's parasitics before repair,
@@ -188,13 +191,22 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `signoff` command (`tool:` row in `signoff/pending`); `make
   signoff-drc-memories` stands in for that rule, with 0 markers on the
   placed top with the final bank and 22,560 with the memories left empty.
-- The mutant check at the top catches 24 of 30 mutants over all modules
-  against 26 since the request limit of 4, because no list waits in the
-  multicast queue for a withholding core any more (runs/r19). Tests of
-  shared lines under slow credit returns did not change the count. Two of
+- The mutant check at the top catches 25 of 30 mutants over all modules
+  against 26 on the current RTL (24 of 30 with the request limit of 4 alone),
+  because no list waits in the multicast queue for a withholding core any
+  more (runs/r19, runs/r20). Tests of shared lines under slow credit returns
+  did not change the count. Two of
   the five new survivors are in the multicast withdrawal, which no
   sequence the interface allows reaches, and two act at a queue entry
   deeper than the 6 lists reached in any run (runs/r21, `signoff/pending`).
+- The bank's whole run on the current RTL fails `gatesim` in
+  `+test=resets` from seed 1: on the synthesized netlist `core_req_ready`
+  is never high one edge before the reset count in its 8 rounds, a check
+  that the stimulus reaches the case, which the request limit of 4 makes
+  rarer; on the final netlist a read of the unmapped address 0x020 returns
+  the ID value during traffic after `ctrl_rst_n` alone. Both pass on the
+  RTL from seeds 1 to 30 and all ones, and the cause of the second is not
+  yet found (runs/r20, `signoff/pending`).
 - The BIST run on the final netlists passes with a stand-in top written
   from its clock-tree database (runs/r17). The exit criterion needs
   `make exit-bist` again on the routed top's netlist.
