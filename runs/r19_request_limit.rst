@@ -55,20 +55,20 @@ The bench of commit ``2cc8659`` was run unchanged on the new RTL with
 that builds its case and now meets the limit. The outcomes are given in
 the following table.
 
-====================================== ====== =========================================================
-Run                                    Result Lines of the log
-====================================== ====== =========================================================
-``+test=last_entry_credit_spent_by_    fails  ``core 1 had 4 requests taken, expected 5`` for cores 1
-multicast``                                   to 5 in every round. Core 0 answered in every round
-                                              (``unanswered in 0 of 4 six-core rounds and 0 of 96
-                                              multicast rounds``)
-``+test=claim_returned_on_miss``       fails  ``claim, u_bank0: core 1 had 4 requests taken, expected
-                                              5``. All 4 misses and 4 hits reached core 0
-``+test=modes``                        fails  ``invalidation waiting for core 1: STATUS 0x22``, since
-                                              the invalidation had already ended (case M1)
-``+test=staging_held_by_stalled_core`` fails  ``core 1 had 4 of 9 misses taken and 4 lines sent,
-                                              expected 5 and 4``, the limit of the reference package
-====================================== ====== =========================================================
+============================================== ====== ================================================================
+Run                                            Result Lines of the log
+============================================== ====== ================================================================
+``+test=last_entry_credit_spent_by_multicast`` fails  ``core 1 had 4 requests taken, expected 5`` for cores 1
+                                                      to 5 in every round. Core 0 answered in every round
+                                                      (unanswered in 0 of 4 six-core rounds and 0 of 96
+                                                      multicast rounds)
+``+test=claim_returned_on_miss``               fails  ``claim, u_bank0: core 1 had 4 requests taken,``
+                                                      ``expected 5``. All 4 misses and 4 hits reached core 0
+``+test=modes``                                fails  ``invalidation waiting for core 1: STATUS 0x22``, since
+                                                      the invalidation had already ended (case M1)
+``+test=staging_held_by_stalled_core``         fails  ``core 1 had 4 of 9 misses taken and 4 lines sent,``
+                                                      ``expected 5 and 4``, the limit of the reference package
+============================================== ====== ================================================================
 
 The bench then took the limit from its reference package (4), and the
 setup steps of the two credit tests check that the port takes 4 requests
@@ -198,20 +198,20 @@ in the following table.
 ================================ ====================================== =================================================================
 Check                            Broken input                           First lines reported
 ================================ ====================================== =================================================================
-Extra read held at the port      ``CORE_REQUEST_LIMIT`` back at 5       ``six-core form, u_bank0 read 1 cycles after the hit: core 1 had
-(both credit tests)                                                     5 requests taken, expected 4``, and ``claim, u_bank0: core 1 had
-                                                                        5 requests taken, expected 4``
-Core 0 answered (M3)             The same copy                          ``core 0 unanswered in 4 of 4 six-core rounds and 16 of 96
-                                                                        multicast rounds``, as in run r15
-inval_waits_for_credit           The same copy                          ``M1: core 1 had 5 of 6 requests taken and 4 lines before the
-                                                                        command, expected 4 and 3``, then ``command 0x0 still busy after
-                                                                        400 status reads``
-Multicast pass                   The same copy                          ``R7 pass: core 0 had 5 of 5 requests taken and 4 lines while
-                                                                        withholding, expected 4 and 4``
-Staging with withholding cores   The same copy                          ``1 withholding: core 1 had 5 of 8 misses taken and 4 lines
-                                                                        sent, expected 4 and 4``
-request_limit_ready              Ready computed from the count before   ``request_limit_ready: core_req_ready 0 and core_req_valid 1 in
-                                 the edge as well as after it, so it    the cycle after the credit taken at edge 10706``, the only
+Extra read held at the port      ``CORE_REQUEST_LIMIT`` back at 5       "six-core form, u_bank0 read 1 cycles after the hit: core 1 had
+(both credit tests)                                                     5 requests taken, expected 4", and "claim, u_bank0: core 1 had
+                                                                        5 requests taken, expected 4"
+Core 0 answered (M3)             The same copy                          "core 0 unanswered in 4 of 4 six-core rounds and 16 of 96
+                                                                        multicast rounds", as in run r15
+inval_waits_for_credit           The same copy                          "M1: core 1 had 5 of 6 requests taken and 4 lines before the
+                                                                        command, expected 4 and 3", then "command 0x0 still busy after
+                                                                        400 status reads"
+Multicast pass                   The same copy                          "R7 pass: core 0 had 5 of 5 requests taken and 4 lines while
+                                                                        withholding, expected 4 and 4"
+Staging with withholding cores   The same copy                          "1 withholding: core 1 had 5 of 8 misses taken and 4 lines
+                                                                        sent, expected 4 and 4"
+request_limit_ready              Ready computed from the count before   "request_limit_ready: core_req_ready 0 and core_req_valid 1 in
+                                 the edge as well as after it, so it    the cycle after the credit taken at edge 10706", the only
                                  rises a cycle late                     failure of the run
 ================================ ====================================== =================================================================
 
