@@ -111,8 +111,15 @@ set unit_guides {
 # itself the placer gathers the eight slices' beat multiplexers mid-strip,
 # where the bank beat buses meet the slices' 1,100 output wires, and the
 # global route overflowed there. The pattern escapes the brackets as the
-# database writes them.
-set slice_guide {{g_slice\\\[CORE\\\].u_slice.*} 8 4}
+# database writes them. The depth reaches the request's bank bits, whose
+# gates into the credit counters and ready register otherwise sat up to
+# 170 um from the slice (runs/r20).
+set slice_guide {{g_slice\\\[CORE\\\].u_slice.*} 8 8}
+
+# Sites of padding on each side of every cell in the north band at
+# detailed placement. The band's detailed route stalled where the staging
+# unit and the slices' registers filled 34 to 46% of its area (runs/r20).
+set band_padding 1
 
 # Repair splits signal wires at the optimum spacing of a repeated M6 wire
 # at SS (runs/r09), so that the buses along the strip are repeated evenly.
