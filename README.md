@@ -174,10 +174,16 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   On the current RTL the top places at -5.3 ps, reads -68.4 ps after the
   clock tree (TNS -0.75 ns, against -36.7 ns before the multicast queue
   changed) and -362.7 ps on its global route's parasitics before repair,
-  with 19 overflow. The worst paths run from core 7's request bank bits
-  into its credit counters and ready register, whose logic is placed away
-  from its pins, and along the long response and fill buses, which the
-  routed database's ECO is to repair. That ECO routes every net again: a
+  with 19 overflow. Its worst paths ran from core 7's request bank bits
+  into its credit counters and ready register, whose gates were placed
+  away from its pins. With the slice guides reaching 8 gates deep and the
+  band's cells padded by a site, the tree stage has 11 failing endpoints
+  (TNS -0.17 ns), led by the staging unit's pick of the next waiting slot
+  (-74.0 ps), and global route leaves 66 overflow at -364.0 ps (TNS -122.8
+  ns, runs/r23). There the long response and fill buses and the staging
+  unit's reset, one register driving the unit across the strip, lead the
+  misses, which the routed database's ECO is to repair; repair on the
+  route's parasitics took 27 minutes and reached only -326.2 ps (runs/r23). That ECO routes every net again: a
   variant keeping the wires of untouched nets left 1,165 violations on the
   bank (runs/r20), so the top's ECO needs about four hours of routing.
 - Top timing, clocks, transitions and DRC of the routed first pass stand in
