@@ -105,10 +105,15 @@ module weaver_tb_csr_master
   // Write
   // ==========================================================================
 
+  // A transfer asked for during ctrl_rst_n waits for its end. With
+  // drop_in_reset it is dropped instead, as the queue of a master reset with
+  // the slave would be, so that a caller that has stopped asking does not
+  // start one after the reset beside another caller's transfer.
+
   // order: 0 address first, 1 data first, 2 together, 3 random
   task automatic write(input logic [11:0] addr, input logic [31:0] data,
                        input logic [3:0] strb = 4'hF, input int order = 3,
-                       output bit done);
+                       output bit done, input bit drop_in_reset = 1'b0);
     bit aw_done;
     bit w_done;
     bit aw_driven;
@@ -130,7 +135,9 @@ module weaver_tb_csr_master
     w_driven  = order != 0;
     do
       ctrl_edge();
-    while (!s_ctrl_rst_n);
+    while (!s_ctrl_rst_n && !drop_in_reset);
+    if (!s_ctrl_rst_n)
+      return;
     awvalid <= aw_driven;
     wvalid  <= w_driven;
     aw_cycle = cycle;
@@ -199,7 +206,8 @@ module weaver_tb_csr_master
   // Read
   // ==========================================================================
 
-  task automatic read(input logic [11:0] addr, output logic [31:0] data, output bit done);
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, output bit done,
+                      input bit drop_in_reset = 1'b0);
     int waited;
     bit ready_driven;
 
@@ -209,7 +217,9 @@ module weaver_tb_csr_master
 
     do
       ctrl_edge();
-    while (!s_ctrl_rst_n);
+    while (!s_ctrl_rst_n && !drop_in_reset);
+    if (!s_ctrl_rst_n)
+      return;
     arvalid <= 1'b1;
     araddr  <= addr;
     do begin

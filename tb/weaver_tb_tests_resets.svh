@@ -15,31 +15,33 @@
 
   // Reads of ID and of an unmapped address, and writes to that address,
   // alone or together, until told to stop. The master fails a transfer that hangs, so every
-  // one must complete while rst_n alone is applied.
+  // one must complete while rst_n alone is applied. A transfer that would
+  // start during ctrl_rst_n is dropped, so none is left to run beside the
+  // test's own access after the reset.
   task automatic axi_traffic();
     logic [31:0] data;
     bit          done;
     while (!axi_stop) begin
       case ($urandom_range(3))
         0: begin
-          u_csr.read(REG_ID, data, done);
+          u_csr.read(REG_ID, data, done, 1'b1);
           if (done && data !== ID_VALUE)
             fail($sformatf("ID reads 0x%08h during traffic", data));
         end
         1: begin
-          u_csr.read(12'h020, data, done);
+          u_csr.read(12'h020, data, done, 1'b1);
           if (done && data !== 0)
             fail($sformatf("unmapped address 0x020 reads 0x%08h during traffic", data));
         end
         2: begin
-          u_csr.write(12'h020, $urandom, 4'hF, 3, done);
+          u_csr.write(12'h020, $urandom, 4'hF, 3, done, 1'b1);
         end
         default: begin
           bit read_done;
           // A read alongside a write
           fork
-            u_csr.write(12'h020, $urandom, 4'hF, 3, done);
-            u_csr.read(REG_ID, data, read_done);
+            u_csr.write(12'h020, $urandom, 4'hF, 3, done, 1'b1);
+            u_csr.read(REG_ID, data, read_done, 1'b1);
           join
           if (read_done && data !== ID_VALUE)
             fail($sformatf("ID reads 0x%08h alongside a write", data));
