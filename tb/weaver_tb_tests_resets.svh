@@ -275,12 +275,17 @@
     u_monitor.ready_rise_min = 1000;
     u_monitor.ready_rise_max = 0;
 
-    // rst_n under hits and misses from every core
+    // rst_n under hits and misses from seven cores
     miss_pct = 30;
     for (int round = 0; round < EDGE_ROUNDS; round++) begin
       start_generators(GEN_MIXED, 100, 100, 0, 1);
+      // One core in turn sends nothing from the reset before its round on.
+      // A busy core holds 4 unpaid requests most of the time, so its ready
+      // is low, and the idle port keeps a ready high for the count to be seen.
+      gen_mode[round % CORES] = GEN_IDLE;
       cycles(int'($urandom_range(60, 100)));
       core_reset(CORE_RESET_MIN);
+      gen_mode[(round + 1) % CORES] = GEN_IDLE;
       wait_resets_done();
     end
     stop_generators();
