@@ -89,6 +89,8 @@ r20   weaver_gc    52e65ec      placed         -5.3      -0.01     +4.4      \- 
 r20   weaver_gc    52e65ec      clock tree     -68.4     -0.75     +5.8      \-       \-      7,481 um2
 r20   weaver_gc    52e65ec      global route   -362.7    -132.9    -79.1     19       \-      7,481 um2
 r21   weaver_gc    ab01357      simulation     \-        \-        \-        \-       \-      \-
+r22   weaver_bank  52e65ec      gate-level     \-        \-        \-        \-       \-      \-
+                                simulation
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -115,3 +117,4 @@ r21   weaver_gc    ab01357      simulation     \-        \-        \-        \- 
 - r19_request_limit.rst: the request limit lowered to the line credits (finding F1), the bank's netlist unchanged
 - r20_top_detailed_route.rst: the top's detailed route stalled at 201 violations, an ECO route keeping wires, the top on the changed RTL to global route
 - r21_withdraw_tests.rst: multicast tests under slow credit returns, the withdrawal argued unreachable, the power-on reset count of the bench corrected
+- r22_gatesim_resets.rst: the bank's two gate-level reset failures traced to the bench, ``gatesim`` passing alone

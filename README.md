@@ -9,8 +9,10 @@ over its 34 SRAM macros and full scan. The design is **not signed off**. The
 bank partition was signed off on the RTL of `c42ddd7` (SIGNOFF PASS, 28
 checks), rebuilt from an empty folder with the figures of runs/r08
 (runs/r16). On the current RTL its netlist is unchanged, but its whole run
-fails two checks that the top's bench decides: `gatesim` (`+test=resets`
-from one random start on each netlist) and `record` (runs/r20).
+failed two checks that the top's bench decides: `gatesim` (`+test=resets`
+from one random start on each netlist) and `record` (runs/r20). Both
+`gatesim` failures were faults of the bench, and with the fixed bench the
+check passes when run alone (runs/r22). `record` is still open.
 The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
 as chains along the strip). On the RTL of commit `c42ddd7` its detailed
@@ -52,7 +54,7 @@ the following table. Each figure names the run or commit that produced it.
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
 | Line and branch coverage | at least 90% | lines 99.4%, branches 99.4% | `make coverage` on the current RTL, runs/r20 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on `c42ddd7` (runs/r16); SIGNOFF FAIL on the current RTL, 27 checks passed, `gatesim` and `record` failed (runs/r20); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, `signoff/pending` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on `c42ddd7` (runs/r16); SIGNOFF FAIL on the current RTL, 27 checks passed, `gatesim` and `record` failed (runs/r20), `gatesim` alone passes on the fixed bench (runs/r22); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, runs/r22, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -199,14 +201,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the five new survivors are in the multicast withdrawal, which no
   sequence the interface allows reaches, and two act at a queue entry
   deeper than the 6 lists reached in any run (runs/r21, `signoff/pending`).
-- The bank's whole run on the current RTL fails `gatesim` in
-  `+test=resets` from seed 1: on the synthesized netlist `core_req_ready`
-  is never high one edge before the reset count in its 8 rounds, a check
-  that the stimulus reaches the case, which the request limit of 4 makes
-  rarer; on the final netlist a read of the unmapped address 0x020 returns
-  the ID value during traffic after `ctrl_rst_n` alone. Both pass on the
-  RTL from seeds 1 to 30 and all ones, and the cause of the second is not
-  yet found (runs/r20, `signoff/pending`).
+- The bank's whole run on the current RTL has not been repeated since its
+  `gatesim` failures were fixed in the bench (runs/r22). Its `record`
+  check still fails on the conflict throughput, 900 against the recorded
+  881 lines per 1,000 cycles (runs/r20, `signoff/pending`).
 - The BIST run on the final netlists passes with a stand-in top written
   from its clock-tree database (runs/r17). The exit criterion needs
   `make exit-bist` again on the routed top's netlist.
