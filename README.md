@@ -6,13 +6,12 @@ misses to the same line into one L2 read, and multicasts each fill to every
 waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
-bank partition was signed off on the RTL of `c42ddd7` (SIGNOFF PASS, 28
-checks), rebuilt from an empty folder with the figures of runs/r08
-(runs/r16). On the current RTL its netlist is unchanged, but its whole run
-failed two checks that the top's bench decides: `gatesim` (`+test=resets`
-from one random start on each netlist) and `record` (runs/r20). Both
-`gatesim` failures were faults of the bench, and with the fixed bench the
-check passes when run alone (runs/r22). `record` is still open.
+bank partition is signed off (SIGNOFF PASS, 28 checks) on the current RTL
+and bench, with its figures recorded again (runs/r22). Its netlist and
+layout are those of runs/r16, since the RTL changes since then leave the
+bank's synthesized netlist unchanged. On the way its whole run failed
+`gatesim`, from two faults of the bench, and `record`, on the conflict
+throughput that the request limit moved (runs/r20, runs/r22).
 The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
 as chains along the strip). On the RTL of commit `c42ddd7` its detailed
@@ -54,7 +53,7 @@ the following table. Each figure names the run or commit that produced it.
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
 | Line and branch coverage | at least 90% | lines 99.4%, branches 99.4% | `make coverage` on the current RTL, runs/r20 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on `c42ddd7` (runs/r16); SIGNOFF FAIL on the current RTL, 27 checks passed, `gatesim` and `record` failed (runs/r20), `gatesim` alone passes on the fixed bench (runs/r22); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, runs/r22, `signoff/pending` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` (runs/r22), after SIGNOFF FAIL with `gatesim` and `record` failed (runs/r20); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, runs/r22, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -161,7 +160,7 @@ Murphi models; the testbench with twelve passing runs (workload 987 to
 994 lines per 1,000 cycles over 20 random starts, latency 10 on the far
 pairs),
 99.4% line and 99.4% branch coverage; the bank partition from synthesis to
-GDS, signed off with SIGNOFF PASS on `c42ddd7` (28 checks, runs/r16); the 5:1 strip of 842.4 x 168.48 um
+GDS, signed off with SIGNOFF PASS (28 checks, runs/r16, runs/r22); the 5:1 strip of 842.4 x 168.48 um
 within the area goal; the designed top clock tree; the cause of both top
 DRC rules of runs/r08 (runs/r11); `make handoff` for both levels.
 
@@ -207,10 +206,6 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the five new survivors are in the multicast withdrawal, which no
   sequence the interface allows reaches, and two act at a queue entry
   deeper than the 6 lists reached in any run (runs/r21, `signoff/pending`).
-- The bank's whole run on the current RTL has not been repeated since its
-  `gatesim` failures were fixed in the bench (runs/r22). Its `record`
-  check still fails on the conflict throughput, 900 against the recorded
-  881 lines per 1,000 cycles (runs/r20, `signoff/pending`).
 - The BIST run on the final netlists passes with a stand-in top written
   from its clock-tree database (runs/r17). The exit criterion needs
   `make exit-bist` again on the routed top's netlist.
