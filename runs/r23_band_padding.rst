@@ -80,14 +80,21 @@ those of run r20's fourth build in the following table.
 ===== ===================== =====================
 Pass  r20, fourth build     r23
 ===== ===================== =====================
-0     40,864                not run yet
-1     14,153                not run yet
-2     13,339                not run yet
+0     40,864                40,077
+1     14,153                13,629
+2     13,339                13,378
 ===== ===================== =====================
+
+The padding changed little: after pass 2, M2 still held 3,865 end-of-line
+keep-out violations (4,044 in run r20) and 1,175 shorts (1,174), and M4
+1,477 keep-out violations (1,457). One site each side is therefore not
+enough to relieve M2 in the band. The probe took 23.1 GB at its peak and
+was stopped after pass 2.
 
 4 Not run or not finished
 =========================
 
-- No detailed route of this build was completed, so whether the padding
-  lets the route converge is not known.
+- No detailed route of this build was completed. Its first three passes
+  show no gain from the padding, whose cost at global route (overflow and
+  hold) could not be told apart from that of the deeper guides.
 - The staging reset fan-out and the ``wait_pick`` logic are not changed.

@@ -181,7 +181,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   band's cells padded by a site, the tree stage has 11 failing endpoints
   (TNS -0.17 ns), led by the staging unit's pick of the next waiting slot
   (-74.0 ps), and global route leaves 66 overflow at -364.0 ps (TNS -122.8
-  ns, runs/r23). There the long response and fill buses and the staging
+  ns, runs/r23). The padding did not change the first three passes of
+  detailed route (13,378 violations after pass 2 against 13,339), so M2 in
+  the band needs a stronger remedy. There the long response and fill buses and the staging
   unit's reset, one register driving the unit across the strip, lead the
   misses, which the routed database's ECO is to repair; repair on the
   route's parasitics took 27 minutes and reached only -326.2 ps (runs/r23). That ECO routes every net again: a
