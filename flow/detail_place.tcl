@@ -12,28 +12,8 @@ estimate_parasitics -placement
 # Legalization
 # ----------------------------------------------------------------------------
 
-# A level with band_padding keeps that many sites free on each side of the
-# cells above its partitions, which leaves M2 tracks between their pins.
-if {[info exists band_padding]} {
-    set block [ord::get_db_block]
-    set band_south [[$block getCoreArea] yMin]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set band_south [expr {max($band_south, [[$inst getBBox] yMax])}]
-        }
-    }
-    set padded 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        lassign [$inst getLocation] x y
-        if {$y >= $band_south} {
-            dpl::set_padding_inst $inst $band_padding $band_padding
-            incr padded
-        }
-    }
-    puts "Padded $padded cells above the partitions by $band_padding sites"
-}
-
+# A level with band_padding pads the cells above its partitions at every
+# legalization (flow/load.tcl).
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -242,3 +242,41 @@ if {[info exists max_wire_length]} {
         repair_design_by_slew -max_wire_length $::max_wire_length {*}$args
     }
 }
+
+# ----------------------------------------------------------------------------
+# Padding in the north band
+# ----------------------------------------------------------------------------
+
+# A level with band_padding keeps that many sites free on each side of the
+# cells above its partitions, which leaves M2 and M3 tracks between their
+# pins. The legalizer holds padding only within one session, so it is set
+# again before every legalization of every stage. Set at detailed
+# placement alone, it was lost when the tree stage legalized again: the
+# staging unit's slot logic then abutted in whole rows under an M5 strap's
+# via stack, and the detailed route stalled there (runs/r24, runs/r26).
+if {[info exists band_padding]} {
+    proc pad_band {} {
+        set block [ord::get_db_block]
+        set band_south [[$block getCoreArea] yMin]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set band_south [expr {max($band_south, [[$inst getBBox] yMax])}]
+            }
+        }
+        set padded 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            lassign [$inst getLocation] x y
+            if {$y >= $band_south} {
+                dpl::set_padding_inst $inst $::band_padding $::band_padding
+                incr padded
+            }
+        }
+        puts "Padded $padded cells above the partitions by $::band_padding sites"
+    }
+    rename detailed_placement detailed_placement_unpadded
+    proc detailed_placement {args} {
+        pad_band
+        detailed_placement_unpadded {*}$args
+    }
+}

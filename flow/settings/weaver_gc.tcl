@@ -118,10 +118,13 @@ set unit_guides {
 # 170 um from the slice (runs/r20).
 set slice_guide {{g_slice\\\[CORE\\\].u_slice.*} 8 8}
 
-# Sites of padding on each side of every cell in the north band at
-# detailed placement. The band's detailed route stalled where the staging
-# unit and the slices' registers filled 34 to 46% of its area (runs/r20).
-set band_padding 1
+# Sites of padding on each side of every cell in the north band, at every
+# legalization. The band's detailed route stalled where the staging unit
+# and the slices' registers filled 34 to 46% of its area (runs/r20), and
+# where the slice guides packed the staging unit's slot logic into 5 um
+# squares 75 to 80% full (runs/r24). Two sites on a band filled to 23%
+# of its area leave it about 30% full with the padding counted (runs/r26).
+set band_padding 2
 
 # Repair splits signal wires at the optimum spacing of a repeated M6 wire
 # at SS (runs/r09), so that the buses along the strip are repeated evenly.
