@@ -86,7 +86,13 @@ if {[info exists route_resistance_aware] && $route_resistance_aware} {
 global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
     {*}$route_options -congestion_report_file $build/5_3_eco_congestion.rpt
 partition_delivered_view
-detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+# A level with route_end_iteration stops here too after that many passes,
+# and leaves what remains in the report for sign-off's routing check.
+set end_iteration {}
+if {[info exists route_end_iteration]} {
+    set end_iteration [list -droute_end_iter $route_end_iteration]
+}
+detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1 {*}$end_iteration
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -107,7 +113,7 @@ foreach net [$block getNets] {
 if {$open_nets} {
     error "$open_nets nets are not routed"
 }
-if {[file size $build/5_3_eco_drc.rpt]} {
+if {[file size $build/5_3_eco_drc.rpt] && ![info exists route_end_iteration]} {
     error "the router left violations in $build/5_3_eco_drc.rpt"
 }
 
