@@ -42,11 +42,22 @@ foreach cell [get_cells hold*] {
     set input [get_pins $name/A]
     set output [get_pins $name/Y]
     set row [list $name $master]
+    # A cell whose paths this mode leaves untimed has no arrival. It gets
+    # no delay, and its slack reads as infinite.
     foreach edge {rise fall} {
-        lappend row [format %.2f [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]]
+        set late  [get_property $output arrival_min_$edge]
+        set early [get_property $input arrival_min_$edge]
+        if {[catch {expr {$late - $early}} delay] || !(abs($delay) < 1e20)} {
+            set delay 0.0
+        }
+        lappend row [format %.2f $delay]
     }
     foreach edge {rise fall} {
-        lappend row [format %.2f [get_property $output slack_min_$edge]]
+        set slack [get_property $output slack_min_$edge]
+        if {[catch {expr {abs($slack) < 1e20}} finite] || !$finite} {
+            set slack Inf
+        }
+        lappend row [format %.2f $slack]
     }
     puts $channel [join $row \t]
     incr count
