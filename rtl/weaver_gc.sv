@@ -109,7 +109,8 @@ module weaver_gc
   // Reset tree, one register per region, so that no register drives the
   // whole strip
   logic control_rst_n;
-  logic staging_rst_n;
+  logic l2_arb_rst_n;
+  logic [2:0] staging_rst_n;
   logic sched_rst_n;
   logic [NUM_CORES/2-1:0] slice_rst_n;
 
@@ -118,7 +119,15 @@ module weaver_gc
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    staging_rst_n <= top_reset_pipe[1];
+    l2_arb_rst_n <= top_reset_pipe[1];
+  end
+
+  // The staging unit's control logic spreads along the band. Each of its
+  // three groups (fill, lists, grant) therefore takes a separate copy.
+  for (genvar r = 0; r < 3; r++) begin : g_staging_reset
+    (* keep *) always_ff @(posedge clk) begin
+      staging_rst_n[r] <= top_reset_pipe[1];
+    end
   end
 
   (* keep *) always_ff @(posedge clk) begin
@@ -317,7 +326,9 @@ module weaver_gc
 
   weaver_staging u_staging (
     .clk               (clk),
-    .rst_n             (staging_rst_n),
+    .fill_rst_n        (staging_rst_n[0]),
+    .list_rst_n        (staging_rst_n[1]),
+    .grant_rst_n       (staging_rst_n[2]),
     .l2_fill_valid     (l2_fill_valid),
     .l2_fill_id        (l2_fill_id),
     .l2_fill_data      (l2_fill_data),
@@ -355,7 +366,7 @@ module weaver_gc
 
   weaver_l2_arb u_l2_arb (
     .clk          (clk),
-    .rst_n        (staging_rst_n),
+    .rst_n        (l2_arb_rst_n),
     .ready_rst_n  (staging_ready_rst_n),
     .bank_valid   (bank_l2_valid),
     .bank_ready   (bank_l2_ready),

@@ -6,7 +6,11 @@ module weaver_staging
   import weaver_pkg::*;
 (
   input  logic                                       clk,
-  input  logic                                       rst_n,
+
+  // Resets of the fill, list and grant groups
+  input  logic                                       fill_rst_n,
+  input  logic                                       list_rst_n,
+  input  logic                                       grant_rst_n,
 
   // L2 fill return
   input  logic                                       l2_fill_valid,
@@ -83,7 +87,7 @@ module weaver_staging
   logic                    in_beat1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       port_valid <= 1'b0;
     end else begin
       port_valid <= l2_fill_valid;
@@ -96,15 +100,15 @@ module weaver_staging
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       in_second <= 1'b0;
     end else begin
       in_second <= port_valid && !in_second;
     end
   end
 
-  assign in_beat0 = rst_n && port_valid && !in_second;
-  assign in_beat1 = rst_n && port_valid && in_second;
+  assign in_beat0 = fill_rst_n && port_valid && !in_second;
+  assign in_beat1 = fill_rst_n && port_valid && in_second;
 
   // ==========================================================================
   // Slot free list
@@ -138,7 +142,7 @@ module weaver_staging
   // The next slot comes from registered state alone. It is stale for one
   // cycle after an allocation, which is harmless since fills are two beats.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       slot_free <= '1;
       next_slot <= '0;
       line_slot <= '0;
@@ -204,7 +208,7 @@ module weaver_staging
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       fill_waiting    <= '0;
       wait_pointer    <= '0;
       wait_pick_valid <= 1'b0;
@@ -229,7 +233,7 @@ module weaver_staging
   logic [TAGS_W-1:0]     arrive_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!list_rst_n) begin
       arrive_valid <= 1'b0;
     end else begin
       arrive_valid <= (waiters_valid != '0);
@@ -278,7 +282,7 @@ module weaver_staging
   assign arrive_push = arrive_valid && (arrive_mask != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!grant_rst_n) begin
       credit_q <= '0;
     end else begin
       credit_q <= credit_held;
@@ -289,7 +293,7 @@ module weaver_staging
     .DEPTH (MQ_DEPTH)
   ) u_mcast_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (list_rst_n),
     .push          (arrive_push),
     .push_slot     (arrive_slot),
     .push_mask     (arrive_mask),
@@ -316,7 +320,7 @@ module weaver_staging
   assign reserve_ok = (MQ_LEVEL_W'(mq_level + reserved) < MQ_LEVEL_W'(MQ_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       reserved <= '0;
     end else begin
       reserved <= reserved + MQ_LEVEL_W'(wait_take) - MQ_LEVEL_W'(arrive_valid);
@@ -393,7 +397,7 @@ module weaver_staging
   assign wait_take = wait_pick_valid && reserve_ok && !load_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       load_valid  <= 1'b0;
       load_issued <= 2'b00;
       sent_owed   <= 1'b0;
@@ -460,7 +464,7 @@ module weaver_staging
   assign send_id = slot_id[load_slot];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       fill_valid <= '0;
       fill_entry <= '0;
       fill_slot  <= '0;
@@ -522,7 +526,7 @@ module weaver_staging
 
   // Grant arrival register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!grant_rst_n) begin
       grant_q      <= 1'b0;
       grant_mask_q <= '0;
     end else begin
@@ -555,7 +559,7 @@ module weaver_staging
   // shown-list multiplexer off the queue's slot compares. The entry stays
   // armed for that cycle, so it cannot be picked again in between.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!list_rst_n) begin
       mq_update  <= 1'b0;
       mq_release <= 1'b0;
     end else begin
@@ -573,27 +577,19 @@ module weaver_staging
   // The fill-write header holds back rather than share this deadline
   assign mcast_owed_late = shown_active && !mcast_issued[1] && (mcast_left1 == 3'd3);
 
+  // List entries
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!list_rst_n) begin
       listed         <= 2'b00;
       shown          <= 1'b0;
       shown_active   <= 1'b0;
       shown_withdraw <= 1'b0;
       withdraw_wait  <= 2'd0;
-      mcast_issued   <= 2'b00;
-      mcast_left0    <= 2'd0;
-      mcast_left1    <= 3'd0;
-      mcast_beat     <= '0;
     end else begin
-      mcast_beat <= {mcast_beat[BEATS-2:1], grant_q};
-
       if (promote) begin
         shown          <= other;
         shown_active   <= 1'b1;
         shown_withdraw <= 1'b0;
-        mcast_issued   <= {1'b0, read_grant[0] == READ_MCAST};
-        mcast_left0    <= 2'd1;
-        mcast_left1    <= 3'd3;
         listed[shown]  <= pick_take;
       end else begin
         if (shown_done) begin
@@ -606,6 +602,29 @@ module weaver_staging
         end else if (shown_withdraw) begin
           withdraw_wait <= withdraw_wait - 2'd1;
         end
+        if (pick_take) begin
+          listed[other] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Read deadlines and beats of the shown list. These registers are placed
+  // beside the macro access logic and take the fill group's reset.
+  always_ff @(posedge clk) begin
+    if (!fill_rst_n) begin
+      mcast_issued <= 2'b00;
+      mcast_left0  <= 2'd0;
+      mcast_left1  <= 3'd0;
+      mcast_beat   <= '0;
+    end else begin
+      mcast_beat <= {mcast_beat[BEATS-2:1], grant_q};
+
+      if (promote) begin
+        mcast_issued <= {1'b0, read_grant[0] == READ_MCAST};
+        mcast_left0  <= 2'd1;
+        mcast_left1  <= 3'd3;
+      end else begin
         for (int h = 0; h < MACROS; h++) begin
           if (read_grant[h] == READ_MCAST) begin
             mcast_issued[h] <= 1'b1;
@@ -616,9 +635,6 @@ module weaver_staging
         end
         if (mcast_left1 != 3'd0) begin
           mcast_left1 <= mcast_left1 - 3'd1;
-        end
-        if (pick_take) begin
-          listed[other] <= 1'b1;
         end
       end
     end
@@ -633,7 +649,7 @@ module weaver_staging
 
   // Armed list to the scheduler
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!grant_rst_n) begin
       mcast_armed <= 1'b0;
       mcast_mask  <= '0;
     end else if (promote) begin
@@ -647,7 +663,7 @@ module weaver_staging
 
   // Multicast bus: beat 0 in the cycle after the grant arrives
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!list_rst_n) begin
       mcast_valid <= 1'b0;
     end else begin
       mcast_valid <= grant_q || (mcast_beat != '0);
@@ -727,7 +743,7 @@ module weaver_staging
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       for (int m = 0; m < MACROS; m++) begin
         read_pending[m] <= 1'b0;
         read_target[m]  <= READ_NONE;
@@ -775,7 +791,7 @@ module weaver_staging
   logic [SLOT_W-1:0]        release_slot_q [RELEASE_DELAY];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       release_final_q <= '0;
     end else begin
       release_final_q <= {release_final_q[RELEASE_DELAY-2:0], release_final};
@@ -802,7 +818,7 @@ module weaver_staging
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       credit_pending <= '0;
       l2_fill_credit <= 1'b0;
     end else begin
@@ -817,7 +833,7 @@ module weaver_staging
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fill_rst_n) begin
       empty <= 1'b0;
     end else begin
       empty <= (slot_free == '1) && (fill_waiting == '0) && (mq_level == '0) && (reserved == '0)
@@ -837,7 +853,7 @@ module weaver_staging
 
   weaver_sram_stage u_stage0 (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (fill_rst_n),
     .ce                   (macro_ce[0]),
     .we                   (macro_we[0]),
     .addr                 (macro_addr[0]),
@@ -857,7 +873,7 @@ module weaver_staging
 
   weaver_sram_stage u_stage1 (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (fill_rst_n),
     .ce                   (macro_ce[1]),
     .we                   (macro_we[1]),
     .addr                 (macro_addr[1]),
@@ -889,50 +905,50 @@ module weaver_staging
   // has been released for eight cycles.
 
   // A single-port macro takes one access a cycle
-  macro0_one_access: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !(macro_write[0] && (read_grant[0] != READ_NONE)));
+  macro0_one_access: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !(macro_write[0] && (read_grant[0] != READ_NONE)));
 
-  macro1_one_access: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !(macro_write[1] && (read_grant[1] != READ_NONE)));
+  macro1_one_access: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !(macro_write[1] && (read_grant[1] != READ_NONE)));
 
-  waiters_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || (waiters_valid & (waiters_valid - 1'b1)) == '0);
+  waiters_alone: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || (waiters_valid & (waiters_valid - 1'b1)) == '0);
 
-  fill_has_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !in_beat0 || slot_free[next_slot]);
+  fill_has_slot: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !in_beat0 || slot_free[next_slot]);
 
   // Every promised read is made by its deadline
-  sent_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !sent_owed || (sent_left != 2'd0) || (read_grant[1] == READ_FILL_SENT));
+  sent_in_time: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !sent_owed || (sent_left != 2'd0) || (read_grant[1] == READ_FILL_SENT));
 
-  mcast_first_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !mcast_want0 || (want0_left != 2'd0) || (read_grant[0] == READ_MCAST));
+  mcast_first_in_time: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !mcast_want0 || (want0_left != 2'd0) || (read_grant[0] == READ_MCAST));
 
-  mcast_second_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !shown_active || mcast_issued[1] || (mcast_left1 != 3'd0)
+  mcast_second_in_time: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !shown_active || mcast_issued[1] || (mcast_left1 != 3'd0)
     || (read_grant[1] == READ_MCAST));
 
   // An L2 write never lands in a half that a line buffer still has to read
-  write_not_owed0: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !in_beat0
+  write_not_owed0: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !in_beat0
     || !((shown_active && !mcast_issued[0] && (shown_slot == next_slot))
          || (load_valid && !load_issued[0] && (load_slot == next_slot))));
 
-  write_not_owed1: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !in_beat1
+  write_not_owed1: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !in_beat1
     || !((shown_active && !mcast_issued[1] && (shown_slot == line_slot))
          || (load_valid && !load_issued[1] && (load_slot == line_slot))
          || (sent_owed && (sent_slot == line_slot))));
 
   // Both halves of a granted line are read by its grant, ahead of the release
-  grant_after_reads: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !grant_q
+  grant_after_reads: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !grant_q
     || (mcast_issued[0] && (mcast_issued[1] || (read_grant[1] == READ_MCAST))));
 
-  grant_shown: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !grant_q || shown_active);
+  grant_shown: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !grant_q || shown_active);
 
-  grant_in_mask: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 8) || !grant_q || ((grant_mask_q & ~shown_mask) == '0));
+  grant_in_mask: assert property (@(posedge clk) disable iff (!fill_rst_n)
+    !$past(fill_rst_n, 8) || !grant_q || ((grant_mask_q & ~shown_mask) == '0));
 
 endmodule
