@@ -503,18 +503,38 @@ synchronizer in their own domain, which is bypassed to the raw port when
 
 The synchronized core reset passes two flops of the top (``top_reset_pipe``)
 and then a tree of one register per region, so that no register drives the
-whole strip. The regions and their registers are given in the following
-table.
+whole strip. Every register of the tree is loaded from the second flop of
+``top_reset_pipe``, so all of them leave reset on the same edge. The staging
+macros stand at the west end, but the staging unit's control logic is
+placed along the north band between the port slices of cores 2 and 5. Its
+logic is therefore split into three groups, each with its own register,
+and the L2 arbiter takes a separate register at the west end. The regions
+and their registers are given in the following table.
 
-====================== ======================== ==================================
-Register               Region                   Units
-====================== ======================== ==================================
-``control_rst_n``      West end                 Quiescing and commands, BIST
-                                                controller
-``staging_rst_n``      West end, south          Staging buffer, L2 request arbiter
-``slice_rst_n[g]``     North band               Port slices 2g and 2g + 1
-``sched_rst_n``        Middle of the north band Response scheduler
-====================== ======================== ==================================
+====================== ========================== ========================================= =====
+Register               Region                     Units                                     Loads
+====================== ========================== ========================================= =====
+``control_rst_n``      West end                   Quiescing and commands, BIST controller     198
+``l2_arb_rst_n``       West end, south            L2 request arbiter                           45
+``staging_rst_n[0]``   North band, cores 2 to 4   Staging fill group: L2 fill beats, slot     217
+                                                  free list, waiting lines, fill-write
+                                                  buffer and bus, macro reads and their
+                                                  deadlines, fill credits, BIST collars
+``staging_rst_n[1]``   North band, cores 3 and 4  Staging list group: waiter list arrival,     40
+                                                  multicast queue, list entries, multicast
+                                                  bus valid
+``staging_rst_n[2]``   North band, cores 4 and 5  Staging grant group: credit copy, grant      26
+                                                  register, armed list to the scheduler
+``slice_rst_n[g]``     North band                 Port slices 2g and 2g + 1                    76
+``sched_rst_n``        Middle of the north band   Response scheduler                          140
+====================== ========================== ========================================= =====
+
+The loads are the cell inputs that each register drives through its
+inverters and buffers in the top synthesized from commit ``0ed6753``. The
+staging regions are where each group's registers were placed in the
+globally routed top of run r24 (build D). In that run a single register
+still reset the staging unit and the L2 arbiter, and its path through ten
+buffers (1,067 ps in build C) was the top's worst.
 
 No port may accept a transfer while the logic behind it is in reset. A ready
 register that takes its reset with that logic still shows its old value in
