@@ -341,6 +341,9 @@ proc size_driver {net limit} {
         return 0
     }
     set cell [get_cells -of_objects $driver]
+    if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+        return 0
+    }
     set master [get_property $cell ref_name]
     if {![regexp {^(\w+?)x(\d+)(p\d+)?_ASAP7_75t_(\w+)$} $master -> family drive fraction flavour]} {
         return 0
