@@ -15,6 +15,9 @@ module weaver_tb_scoreboard
   input  logic [7:0]  core_req_ready,
   input  logic [7:0]  core_rsp_valid,
   input  logic        l2_req_valid,
+  input  logic        l2_req_ready,
+  input  logic [33:0] l2_req_addr,
+  input  logic [4:0]  l2_req_id,
   input  logic        l2_fill_credit,
 
   input  logic        csr_awready,
@@ -189,6 +192,7 @@ module weaver_tb_scoreboard
   longint   ready_high_before     = 0;
   longint   rsp_high_before       = 0;
   longint   l2_req_high_before    = 0;
+  longint   l2_credit_high_before = 0;
   longint   csr_ready_high_before = 0;
   longint   csr_valid_high_before = 0;
 
@@ -225,6 +229,8 @@ module weaver_tb_scoreboard
         rsp_high_before++;
       if (core_low_edges == OUTPUT_RESET_EDGES - 1 && l2_req_valid)
         l2_req_high_before++;
+      if (core_low_edges == OUTPUT_RESET_EDGES - 1 && l2_fill_credit)
+        l2_credit_high_before++;
       if (core_low_edges >= READY_RESET_EDGES && core_req_ready != 0 && !edge_reported[0])
         fail($sformatf("core_req_ready 0x%02h after %0d edges with rst_n low, expected 0 from %0d",
                        core_req_ready, core_low_edges, READY_RESET_EDGES));
@@ -268,6 +274,48 @@ module weaver_tb_scoreboard
     else begin
       csr_edge_reported = '0;
     end
+  end
+
+  // ==========================================================================
+  // L2 read held until taken
+  // ==========================================================================
+
+  // A read that waits for l2_req_ready keeps its valid, address and ID up
+  // to the edge that takes it. Only rst_n withdraws it, and not before the
+  // fifth edge that samples rst_n low, so a read accepted in the first four
+  // edges of a reset is one that the L2 must discard.
+  bit          l2_waiting;
+  logic [33:0] l2_waiting_addr;
+  logic [4:0]  l2_waiting_id;
+  bit          l2_hold_reported;
+
+  initial begin
+    l2_waiting       = 1'b0;
+    l2_hold_reported = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    bit withdrawn;
+    withdrawn = !rst_n && core_low_edges >= OUTPUT_RESET_EDGES;
+    if (withdrawn)
+      l2_hold_reported = 1'b0;
+    if (l2_waiting && core_reset_acted && !withdrawn && !l2_hold_reported) begin
+      if (!l2_req_valid) begin
+        fail($sformatf("l2_req_valid fell without a transfer (line 0x%09h, ID %0d)%s",
+                       l2_waiting_addr, l2_waiting_id,
+                       rst_n ? "" : $sformatf(" after %0d edges with rst_n low, held until %0d",
+                                              core_low_edges, OUTPUT_RESET_EDGES)));
+        l2_hold_reported = 1'b1;
+      end
+      else if (l2_req_addr !== l2_waiting_addr || l2_req_id !== l2_waiting_id) begin
+        fail($sformatf("L2 read changed from line 0x%09h ID %0d to line 0x%09h ID %0d while waiting for l2_req_ready",
+                       l2_waiting_addr, l2_waiting_id, l2_req_addr, l2_req_id));
+        l2_hold_reported = 1'b1;
+      end
+    end
+    l2_waiting      = l2_req_valid === 1'b1 && l2_req_ready !== 1'b1;
+    l2_waiting_addr = l2_req_addr;
+    l2_waiting_id   = l2_req_id;
   end
 
   // ==========================================================================

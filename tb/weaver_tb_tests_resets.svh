@@ -252,13 +252,17 @@
 
   // The monitor judges the counts at every reset of every run. Here each
   // reset comes under full traffic, so that each output is seen high one
-  // edge before its count and the counts are shown exact.
-  localparam int EDGE_ROUNDS = 8;
+  // edge before its count and the counts are shown exact. l2_fill_credit is
+  // a one-cycle pulse and is caught in about a third of the resets, so the
+  // rounds go on until every output has been seen.
+  localparam int EDGE_ROUNDS     = 8;
+  localparam int EDGE_ROUNDS_MAX = 64;
 
   task automatic test_reset_port_edges();
     longint ready_before;
     longint rsp_before;
     longint l2_before;
+    longint credit_before;
     longint csr_ready_before;
     longint csr_valid_before;
     longint rise_min;
@@ -266,10 +270,12 @@
     logic [31:0] data;
     bit          read_done;
     bit          write_done;
+    int          rounds;
 
     ready_before     = u_monitor.ready_high_before;
     rsp_before       = u_monitor.rsp_high_before;
     l2_before        = u_monitor.l2_req_high_before;
+    credit_before    = u_monitor.l2_credit_high_before;
     csr_ready_before = u_monitor.csr_ready_high_before;
     csr_valid_before = u_monitor.csr_valid_high_before;
     u_monitor.ready_rise_min = 1000;
@@ -277,7 +283,13 @@
 
     // rst_n under hits and misses from seven cores
     miss_pct = 30;
-    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+    rounds   = 0;
+    for (int round = 0; round < EDGE_ROUNDS_MAX; round++) begin
+      if (round >= EDGE_ROUNDS
+          && u_monitor.ready_high_before > ready_before && u_monitor.rsp_high_before > rsp_before
+          && u_monitor.l2_req_high_before > l2_before && u_monitor.l2_credit_high_before > credit_before)
+        break;
+      rounds++;
       start_generators(GEN_MIXED, 100, 100, 0, 1);
       // One core in turn sends nothing from the reset before its round on.
       // A busy core holds 4 unpaid requests most of the time, so its ready
@@ -309,9 +321,10 @@
       wait_resets_done();
     end
 
-    $display("reset_port_edges: high one edge before the count in %0d, %0d and %0d of %0d rst_n resets (core_req_ready, core_rsp_valid, l2_req_valid)",
+    $display("reset_port_edges: high one edge before the count in %0d, %0d, %0d and %0d of %0d rst_n resets (core_req_ready, core_rsp_valid, l2_req_valid, l2_fill_credit)",
              u_monitor.ready_high_before - ready_before, u_monitor.rsp_high_before - rsp_before,
-             u_monitor.l2_req_high_before - l2_before, EDGE_ROUNDS);
+             u_monitor.l2_req_high_before - l2_before, u_monitor.l2_credit_high_before - credit_before,
+             rounds);
     $display("reset_port_edges: high one clk_ctrl edge before the count in %0d and %0d of 16 ctrl_rst_n resets (readies, bvalid or rvalid)",
              u_monitor.csr_ready_high_before - csr_ready_before,
              u_monitor.csr_valid_high_before - csr_valid_before);
@@ -323,6 +336,12 @@
     if (u_monitor.rsp_high_before == rsp_before)
       fail($sformatf("reset_port_edges: core_rsp_valid never high after %0d edges of rst_n low",
                      u_monitor.OUTPUT_RESET_EDGES - 1));
+    if (u_monitor.l2_req_high_before == l2_before)
+      fail($sformatf("reset_port_edges: l2_req_valid never high after %0d edges of rst_n low in %0d resets",
+                     u_monitor.OUTPUT_RESET_EDGES - 1, rounds));
+    if (u_monitor.l2_credit_high_before == credit_before)
+      fail($sformatf("reset_port_edges: l2_fill_credit never high after %0d edges of rst_n low in %0d resets",
+                     u_monitor.OUTPUT_RESET_EDGES - 1, rounds));
     if (u_monitor.csr_ready_high_before == csr_ready_before)
       fail($sformatf("reset_port_edges: no AXI4-Lite ready high after %0d clk_ctrl edges of ctrl_rst_n low",
                      u_monitor.CSR_READY_EDGES - 1));
