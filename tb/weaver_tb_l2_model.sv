@@ -65,6 +65,17 @@ module weaver_tb_l2_model
     return -1;
   endfunction
 
+  // A read is sent for a miss, whose request stays outstanding until the
+  // fill has served it. The bench forgets every request at rst_n, so a read
+  // left over from before a reset names no outstanding request.
+  function automatic bit requested(logic [33:0] addr);
+    for (int core = 0; core < CORES; core++)
+      foreach (scoreboard.pending[core][i])
+        if (scoreboard.pending[core][i].addr == addr)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
   // ==========================================================================
   // L2 cycle
   // ==========================================================================
@@ -121,6 +132,9 @@ module weaver_tb_l2_model
           if (reads[other].open && reads[other].addr == req_addr)
             fail($sformatf("second L2 read of line 0x%09h (ID %0d) while ID %0d is outstanding",
                            req_addr, id, other));
+        if (!requested(req_addr))
+          fail($sformatf("L2 read of line 0x%09h (ID %0d), which no core has requested since rst_n or is still waiting for",
+                         req_addr, id));
         reads[id].open        = 1'b1;
         reads[id].addr        = req_addr;
         reads[id].accepted_at = cycle + 1;

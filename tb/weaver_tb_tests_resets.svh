@@ -106,6 +106,7 @@
                      first_cycle_requests, CORES));
     wait_idle(2000, "power-on at the minimum length");
     test_reset_minimums();
+    test_reset_clears_state();
     pool_tags = 2;
     pool_sets = 8;
     warm_pool("resets warm-up");
@@ -351,6 +352,87 @@
     if (rise_min != READY_RISE_EDGES || rise_max != READY_RISE_EDGES)
       fail($sformatf("reset_port_edges: core_req_ready rose %0d to %0d edges after rst_n, expected exactly %0d",
                      rise_min, rise_max, READY_RISE_EDGES));
+  endtask
+
+  // ==========================================================================
+  // State cleared by rst_n
+  // ==========================================================================
+
+  // Cores 1 and 6 hold four lines each without returning a credit when
+  // rst_n comes, so their ports and the scheduler count no credit left. The
+  // reset must invalidate every line and give each port its 4 line credits
+  // again, with no request counted against them.
+  localparam int CLEARED_LINES = 32;
+
+  task automatic test_reset_clears_state();
+    logic [33:0] cached [$];
+    longint      earlier;
+    longint      lines_before [CORES];
+    int          held [2] = '{1, 6};
+    int          index;
+
+    // One line in each of 8 sets per bank, cached and read again
+    for (int line = 0; line < CLEARED_LINES; line++)
+      cached.push_back(make_addr(line % BANKS, 48 + line / BANKS, 5100 + line));
+    for (int pass = 0; pass < 2; pass++) begin
+      earlier = l2_reads_total;
+      foreach (cached[i])
+        push_directed((i + pass) % CORES, cached[i], -1);
+      wait_idle(4000, "lines to be cleared by rst_n");
+      if (l2_reads_total - earlier != (pass == 0 ? CLEARED_LINES : 0))
+        fail($sformatf("reset_clears_state: %0d L2 reads for %0d lines in pass %0d before rst_n",
+                       l2_reads_total - earlier, CLEARED_LINES, pass));
+    end
+
+    // Four lines to each held core, kept. Lines received so far are
+    // consumed and their credits returned first.
+    cycles(consume_max[held[0]] + consume_max[held[1]] + 4);
+    foreach (held[i]) begin
+      credit_hold[held[i]] = 1'b1;
+      for (int line = 0; line < LINE_CREDITS; line++)
+        push_directed(held[i], cached[4 * i + line], -1);
+    end
+    cycles(300);
+    foreach (held[i])
+      if (scoreboard.count(held[i]) != 0)
+        fail($sformatf("reset_clears_state: core %0d has %0d requests unanswered before rst_n",
+                       held[i], scoreboard.count(held[i])));
+
+    core_reset(CORE_RESET_MIN);
+    wait_resets_done();
+
+    // Every line misses once, and each held core takes 4 lines on the
+    // credits that the reset gave back, then the rest once it returns them
+    earlier = l2_reads_total;
+    foreach (held[i]) begin
+      lines_before[held[i]] = lines[held[i]];
+      for (int line = 0; line < LINE_CREDITS + 2; line++)
+        push_directed(held[i], cached[(8 * i + 3 * line) % CLEARED_LINES], -1);
+    end
+    index = 0;
+    foreach (cached[i]) begin
+      while (index % CORES == held[0] || index % CORES == held[1])
+        index++;
+      push_directed(index % CORES, cached[i], -1);
+      index++;
+    end
+    cycles(600);
+    foreach (held[i])
+      if (lines[held[i]] - lines_before[held[i]] != LINE_CREDITS)
+        fail($sformatf("reset_clears_state: core %0d received %0d lines after rst_n without returning a credit, expected %0d",
+                       held[i], lines[held[i]] - lines_before[held[i]], LINE_CREDITS));
+    foreach (held[i])
+      credit_hold[held[i]] = 1'b0;
+    wait_idle(4000, "reads after rst_n");
+    foreach (held[i])
+      if (lines[held[i]] - lines_before[held[i]] != LINE_CREDITS + 2)
+        fail($sformatf("reset_clears_state: core %0d received %0d of %0d lines after returning its credits",
+                       held[i], lines[held[i]] - lines_before[held[i]], LINE_CREDITS + 2));
+    if (l2_reads_total - earlier != CLEARED_LINES)
+      fail($sformatf("reset_clears_state: %0d L2 reads after rst_n for %0d lines cached before it, expected one each",
+                     l2_reads_total - earlier, CLEARED_LINES));
+    $display("reset_clears_state: %0d L2 reads for %0d lines cached before rst_n", l2_reads_total - earlier,
+             CLEARED_LINES);
   endtask
 
   // ==========================================================================
