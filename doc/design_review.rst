@@ -310,12 +310,23 @@ request_limit_ready                    Core 2 withholds credits and sends 6 hits
                                        first returned credit, and all 6 lines arrive.
 reset_port_edges                       With every port busy, ``core_req_ready`` is 0 from the fourth
                                        ``clk`` edge that samples ``rst_n`` low, and ``core_rsp_valid``,
-                                       ``l2_req_valid`` and ``l2_fill_credit`` from the fifth.
+                                       ``l2_req_valid`` and ``l2_fill_credit`` from the fifth. Each of
+                                       the four must be seen high after one edge fewer, so ``rst_n`` is
+                                       applied at least 8 and at most 64 times, until all four have
+                                       been. A read waiting for ``l2_req_ready`` keeps its valid,
+                                       address and ID until it is taken or the fifth edge has passed.
                                        ``csr_awready``, ``csr_wready`` and ``csr_arready`` are 0 from the
                                        second ``clk_ctrl`` edge that samples ``ctrl_rst_n`` low, and
                                        ``csr_bvalid`` and ``csr_rvalid`` from the third.
                                        ``core_req_ready`` rises 9 edges after the first edge that samples
                                        ``rst_n`` high.
+reset_clears_state                     32 lines in different sets are cached and read again without an
+                                       L2 read. Cores 1 and 6 then hold 4 lines each without returning a
+                                       credit, and ``rst_n`` is applied for 16 cycles. After it, every
+                                       line takes exactly one L2 read, and cores 1 and 6 each receive
+                                       exactly 4 of 6 lines until they return credits, then all 6. Every
+                                       L2 read of every run must name a line that a core has requested
+                                       since ``rst_n`` and is still waiting for.
 bist_cut_by_both_resets                A BIST run is going when both resets are applied for 16 ``clk``
                                        cycles, together and with either one up to 6 cycles ahead.
                                        ``STATUS`` reads 0x20 after both.
