@@ -517,9 +517,6 @@ are the following:
   pin by placement (section 5).
 * V4 and F10 need the outline goal in a sign-off run of the top, and V5 and
   F6 its ``clocks`` check and the flat skew and insertion check at SS.
-* F7, F8 and F9, the reset behaviour at the ports, await their directed
-  tests (``reset_port_edges``, ``bist_cut_by_both_resets`` and
-  ``bist_start_cut_at_crossing``), which are not yet in the testbench.
 
 No top-level view of the current flow exists yet. The top's LEF, Liberty,
 SPEF, netlists, SDC and its scan and macro maps are written by
