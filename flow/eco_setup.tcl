@@ -341,7 +341,8 @@ proc size_driver {net limit} {
         return 0
     }
     set cell [get_cells -of_objects $driver]
-    if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch]} {
         return 0
     }
     set master [get_property $cell ref_name]
