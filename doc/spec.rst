@@ -366,7 +366,13 @@ of 0.30, against 5,966 um2 for all of the top's cells after placement and
 7,607 um2 after scan, the clock tree and hold repair (run r13). The density
 was lowered from 0.40, at which the detailed route stalled where the
 staging unit and the slices' registers filled 34 to 46% of the band
-(runs r20 and r24). The
+(runs r20 and r24). Every cell in the band also keeps two free sites on
+each side at every legalization of every stage, which leaves M2 and M3
+tracks between the pins of small gates. Set at placement alone, the
+padding was lost at the clock tree stage, which packed the staging unit's
+slot logic into whole rows under one M5 strap's via stack, where the
+detailed route stalled. With the padding kept, the route ended with no
+violation after 14 passes (run r26). The
 margin is left for transport stages, about 1,500 flops of 0.29 um2 for each
 stage on every bus. The end regions add about 18,000 um2 for the logic that
 does not need to sit under a core.
@@ -399,8 +405,12 @@ bank, and the multicast bus from the staging unit to every port slice. The
 staging macros are 33.25 x 46.8 um, so they fit neither the 32.4 um band nor
 a channel of at most 12 um, and the staging unit sits in an end region.
 Because the bank row is centred, the longest fill-write and multicast runs
-are the same from either end. The staging unit is placed at the west end,
-with the L2 arbiter and the BIST controller that it works with. Its macros
+are the same from either end. The staging unit's macros and data registers
+are placed at the west end, with the L2 arbiter and the BIST controller that
+it works with. Its slot, list and grant logic is placed in the band between
+cores 2 and 5 (x of about 255 to 640 um in the global route of run r24's
+build D), since it serves the port slices and the scheduler there, and its
+reset registers stand with that logic (section 11). Its macros
 are stacked at the south-west, 10.8 um above the south edge, with their pins
 facing east, so the L2 fill pins below them keep rows for their port
 registers. The L2 pins are placed along the south edge of the west region,

@@ -103,6 +103,13 @@ r24   weaver_gc    52e65ec      global route,  -284.4    -62.8     -7.5      19 
 r24   weaver_gc    52e65ec      global route,  -301.7    -67.5     -11.7     17       \-      7,370 um2
                                 build D
 r25   weaver_gc    52e65ec      mutants        \-        \-        \-        \-       \-      \-
+r26   weaver_gc    52e65ec      global route,  -236.9    -60.8     -14.4     3        \-      7,404 um2
+                                band padded
+r26   weaver_gc    52e65ec      routed, before -357.1    -124.7    -83.7 FF  \-       0       \-
+                                ECO, sign-off
+r26   weaver_gc    0ed6753      global route,  -204.4    -43.6     -10.4     3        \-      7,352 um2
+                                reset per
+                                group
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -133,3 +140,4 @@ r25   weaver_gc    52e65ec      mutants        \-        \-        \-        \- 
 - r23_band_padding.rst: deeper slice guides and padded cells in the north band, repair on the route's parasitics probed
 - r24_top_spread_placement.rst: the top placed at a density of 0.30 with resistance-aware layers, its detailed route stalled at 30 violations, chain buffers spread and the taps aligned on the route's parasitics
 - r25_mutant_tests.rst: the top's five surviving mutants worked through the specification, the multicast queue's depth measured
+- r26_top_routed.rst: the band's padding kept at every legalization, the revised top routed with no violation and judged before its ECO, the ECO's faults on the top, the staging unit's reset per group

@@ -6,24 +6,27 @@ misses to the same line into one L2 read, and multicasts each fill to every
 waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
-bank partition is signed off (SIGNOFF PASS, 28 checks) on the current RTL
-and bench, with its figures recorded again (runs/r22). Its netlist and
+bank partition is signed off (SIGNOFF PASS, 28 checks) on the RTL of
+`52e65ec` and its bench, with its figures recorded again (runs/r22). Its netlist and
 layout are those of runs/r16, since the RTL changes since then leave the
 bank's synthesized netlist unchanged. On the way its whole run failed
 `gatesim`, from two faults of the bench, and `record`, on the conflict
 throughput that the request limit moved (runs/r20, runs/r22).
 The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
-as chains along the strip). On the current RTL, placed at a density of
-0.30, its detailed route came down from 38,291 violations to 30 in 21
-passes and then stalled in one cluster of gates, with no database written
-(runs/r24). With the chain buffers spread along the strip and the clock
-taps aligned again on the route's parasitics, its global route has 19
-overflow and reads -284.4 ps before repair (runs/r24). The last top to be routed and signed off
-in full is the first pass of runs/r08, on the old RTL and die. The RTL is
-frozen at commit `52e65ec`.
+as chains along the strip). On the RTL of `52e65ec`, with the band's cells
+padded at every legalization, its detailed route ended with no violation
+after 14 passes (runs/r26). Judged by `signoff run` before its ECO, the
+routed top passes the layout, routing, equivalence, LVS, power and IR
+checks and misses setup by 357.1 ps and hold by 83.7 ps, with 1,689 pins
+over the transition limit and port registers up to 55.3 ps from the mean
+clock arrival against 46.9 ps. Its scripted ECO takes setup to -169.2 ps
+and hold to +8.0 ps before routing again, and that reroute had not ended
+at this commit (runs/r26). The RTL is frozen at commit `0ed6753`, which
+gives the staging unit one reset register per group of its logic; its
+global route reads -204.4 ps against -236.9 ps on `52e65ec` (runs/r26).
 
-![Placed top level on the 5:1 strip](runs/weaver_gc_place_r13.png)
+![Routed top level, M6 and M7](runs/weaver_gc_routed_r26.png)
 
 ## Targets and results
 
@@ -45,16 +48,20 @@ the following table. Each figure names the run or commit that produced it.
 | Top hold, routed, extracted (first pass) | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -82.7 ps flat at FF | `signoff run`, runs/r08 |
 | Top routing and DRC (first pass) | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
 | Die | 5:1 strip, at most 142,000 um2 | 842.4 x 168.48 um (5.0:1), 141,928 um2, placed | runs/r13, runs/r16 |
-| Top setup at SS, revised RTL and strip | met in every mode | on `52e65ec` at commit `b2594ca`: -5.7 ps placed, -76.8 ps after the clock tree (flow estimates), -284.4 ps (TNS -62.8 ns, 888 endpoints) on global route's parasitics before repair; -362.7 ps at the density of 0.40 (runs/r20) | runs/r24 |
-| Top global route | reported | 19 overflow on `52e65ec` at commit `b2594ca`, about 14 minutes and 10 more to align the taps; 17 overflow and -301.7 ps at commit `33c24f1` | runs/r24 |
-| Top detailed route | no violation | 30 violations after 21 passes and 3 hours 10 minutes at 12 threads on `52e65ec` (density 0.30, commit `a00712d`), stalled and stopped; 201 after 17 passes on `c42ddd7` (runs/r20) | runs/r24 |
+| Top setup at SS, revised RTL and strip, routed | met in every mode | -357.1 ps in `func` and `bist` before the ECO (1,265 of 15,041 endpoints, TNS -124.7 ns) on `52e65ec`; -357.1 ps flat across both levels; the ECO takes it to -169.2 ps before routing again (flow figure); -236.9 ps on the global route's parasitics, and -204.4 ps there on `0ed6753` | `signoff run`, `make signoff-flat`, runs/r26 |
+| Top global route | reported | 3 overflow on `52e65ec` at commit `f28fb93` (band padded at every legalization), 3 on `0ed6753`; 17 at commit `33c24f1` (runs/r24) | runs/r26 |
+| Top detailed route | no violation | 0 violations after 14 passes, 1 hour 45 minutes at 12 threads, on `52e65ec` at commit `f28fb93`; 30 after 21 passes, stalled, at commit `a00712d` (runs/r24) | runs/r26 |
+| Top hold, revised RTL and strip, routed | met in every mode | -83.7 ps at FF before the ECO (608 endpoints), -64.7 ps at SS; -68.8 ps flat at FF; the ECO takes it to +8.0 ps at FF before routing again (flow figure) | `signoff run`, `make signoff-flat`, runs/r26 |
+| Top transitions, revised, routed | at most 320 ps | 1,689 pins over at SS before the ECO, worst 833 ps | `signoff run`, runs/r26 |
+| Top port registers, revised, routed | within 46.9 ps of the mean clock arrival | up to 55.3 ps (80 of 2,489 over) before the ECO; one clock pin at 136.4 ps against 60 ps at TT | `signoff run`, runs/r26 |
+| Top routing, layout and DRC, revised | no marker | router 0; `routing`, `lvs`, `equiv`, `grid` pass; the drc check stopped after 48 of 289 windows, no verdict | `signoff run`, runs/r26 |
 | SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
 | Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of 766 or 767; shift simulation passes through all 48 chains (31,659 flops) | `make signoff-scan`, runs/r08 |
-| Clock skew | at most 80 ps between registers at SS across both levels | 370.9 ps flat, routed (insertion 900.6 to 1,271.6 ps at SS); designed tree at the tree stage 100.9 ps flat on estimates (insertion 627.0 to 740.5 ps), banks alone 73.9 ps | `make signoff-skew`, runs/r08, runs/r12 |
+| Clock skew | at most 80 ps between registers at SS across both levels | 199.6 ps flat on the routed revised top before its ECO (insertion 853.4 to 1,052.9 ps at SS, the latest a scan lockup latch), banks alone 73.9 ps; 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r26 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
-| Line and branch coverage | at least 90% | lines 99.4%, branches 99.4% | `make coverage` on the current RTL, runs/r20 |
+| Line and branch coverage | at least 90% | lines 99.7%, branches 99.4%; the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `0ed6753` with the reset checks |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` (runs/r22), after SIGNOFF FAIL with `gatesim` and `record` failed (runs/r20); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, runs/r22, `signoff/pending` |
 
