@@ -116,6 +116,8 @@ def main():
     for path in (args.gds, deck):
         if not os.path.isfile(path):
             sys.exit(f"drc_partition_memories: {path} is missing")
+    # KLayout reads the report's path from the deck's own folder.
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
 
     gds = os.path.join(args.out, "with_memory_pins.gds")
