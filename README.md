@@ -6,8 +6,9 @@ misses to the same line into one L2 read, and multicasts each fill to every
 waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
-bank partition is signed off (SIGNOFF PASS, 28 checks) on the RTL of
-`52e65ec` and its bench, with its figures recorded again (runs/r22). Its netlist and
+bank partition is signed off (SIGNOFF PASS, 28 checks) on the current RTL
+and bench, run again with `--record` at commit `bea924a` (runs/r26), with
+the same figures as in runs/r22. Its netlist and
 layout are those of runs/r16, since the RTL changes since then leave the
 bank's synthesized netlist unchanged. On the way its whole run failed
 `gatesim`, from two faults of the bench, and `record`, on the conflict
@@ -21,8 +22,8 @@ routed top passes the layout, routing, equivalence, LVS, power and IR
 checks and misses setup by 357.1 ps and hold by 83.7 ps, with 1,689 pins
 over the transition limit and port registers up to 55.3 ps from the mean
 clock arrival against 46.9 ps. Its scripted ECO takes setup to -169.2 ps
-and hold to +8.0 ps before routing again, and that reroute had not ended
-at this commit (runs/r26). The RTL is frozen at commit `0ed6753`, which
+and hold to +8.0 ps before routing again, and that reroute, which needs
+about two and a half hours, was stopped before its end (runs/r26). The RTL is frozen at commit `0ed6753`, which
 gives the staging unit one reset register per group of its logic; its
 global route reads -204.4 ps against -236.9 ps on `52e65ec` (runs/r26).
 
@@ -38,7 +39,7 @@ the following table. Each figure names the run or commit that produced it.
 | Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 987 to 994 over 20 random starts with the request limit of 4 | bench `+test=workload`, runs/r19 |
 | Hit latency without contention | at most 14 cycles | 10 cycles, on every pair and on the far pairs (core 0 to bank 3, core 7 to bank 0) | bench `+test=latency`, runs/r10 |
 | BIST of all 34 macros | at most 8,000 cycles | 5,204 cycles | bench `+test=bist`, runs/r10 |
-| BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles, tag, data and staging faults named; top is a stand-in from its clock-tree database | `make exit-bist`, runs/r17 |
+| BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles, tag, data and staging faults named, on the routed top's netlist before its ECO with the final bank netlists | `make exit-bist`, runs/r26 |
 | Throughput under bank conflicts | reported | 871 to 932 lines per 1,000 cycles over 12 starts | bench `+test=random`, commit 1105639 |
 | Bank setup at SS, routed, extracted | met in every mode | +2.5 ps in `func` and `bist`, +5.7 ns in `shift` | `signoff run`, runs/r08, runs/r16 |
 | Bank hold, routed, extracted | met in every mode | +1.4 ps at FF, +7.7 ps at SS and TT | `signoff run`, runs/r08, runs/r16 |
@@ -54,16 +55,16 @@ the following table. Each figure names the run or commit that produced it.
 | Top hold, revised RTL and strip, routed | met in every mode | -83.7 ps at FF before the ECO (608 endpoints), -64.7 ps at SS; -68.8 ps flat at FF; the ECO takes it to +8.0 ps at FF before routing again (flow figure) | `signoff run`, `make signoff-flat`, runs/r26 |
 | Top transitions, revised, routed | at most 320 ps | 1,689 pins over at SS before the ECO, worst 833 ps | `signoff run`, runs/r26 |
 | Top port registers, revised, routed | within 46.9 ps of the mean clock arrival | up to 55.3 ps (80 of 2,489 over) before the ECO; one clock pin at 136.4 ps against 60 ps at TT | `signoff run`, runs/r26 |
-| Top routing, layout and DRC, revised | no marker | router 0; `routing`, `lvs`, `equiv`, `grid` pass; the drc check stopped after 48 of 289 windows, no verdict | `signoff run`, runs/r26 |
-| SLVT share per level | at most 25% | bank 0.4%, top 0.8% | `make signoff-targets`, runs/r08 |
+| Top routing, layout and DRC, revised | no marker | router 0; `routing`, `lvs`, `equiv`, `grid` pass; drc fails M4.W.3 alone, 1,467 markers inside the partitions (the `tool:` row), 0 with the memories' pins drawn | `signoff run`, `make signoff-drc-memories`, runs/r26 |
+| SLVT share per level | at most 25% | bank 0.4%; top 0.4% routed before its ECO, whose setup repair swapped 2,685 cells (runs/r26) | `make signoff-targets`, runs/r08, runs/r26 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
-| Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of 766 or 767; shift simulation passes through all 48 chains (31,659 flops) | `make signoff-scan`, runs/r08 |
+| Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of up to 781; shift simulation passes through all 48 chains (31,775 flops) on the routed revised top | `make signoff-scan`, runs/r26 |
 | Clock skew | at most 80 ps between registers at SS across both levels | 199.6 ps flat on the routed revised top before its ECO (insertion 853.4 to 1,052.9 ps at SS, the latest a scan lockup latch), banks alone 73.9 ps; 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r26 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
 | Line and branch coverage | at least 90% | lines 99.7%, branches 99.4%; the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `0ed6753` with the reset checks |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top 0.94% (VDD) and 1.14% (VSS) in `func`, 0.93% and 1.32% in `bist` | `signoff run`, runs/r08 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` (runs/r22), after SIGNOFF FAIL with `gatesim` and `record` failed (runs/r20); top: first pass SIGNOFF FAIL, 23 checks passed (runs/r08); the revised top is not routed | runs/r08, runs/r16, runs/r20, runs/r22, `signoff/pending` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` at `bea924a` (runs/r26), as in runs/r22; top: the routed revised top before its ECO passes its layout, routing, equivalence, LVS, power and IR checks, with slack, electrical and clocks open, in a whole run stopped in its drc check (runs/r26); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -125,10 +126,12 @@ levels, a scan shift simulation through every chain, a four-state reset
 simulation of the control outputs, and the SLVT share, partition utilization
 and channel widths, the die's aspect and area, and the kit's M4.W.3 rule
 inside the partitions with their memories' pins drawn. Each was seen to fail
-on a broken input (`make signoff-selftest`). On the routed levels of runs/r08 the scan shift
-simulation (48 chains, 31,659 flops), the reset simulation and the
-floorplan targets pass, while flat timing (setup -307.7 ps at SS, hold
--82.7 ps at FF) and clock skew across both levels (370.9 ps) fail.
+on a broken input (`make signoff-selftest`). On the routed revised top of
+runs/r26, before its ECO, the scan shift simulation (48 chains, 31,775
+flops), the reset simulation, the floorplan targets and the M4.W.3 rule
+with the memories' pins drawn pass, while flat timing (setup -357.1 ps at
+SS, hold -68.8 ps at FF) and clock skew across both levels (199.6 ps)
+fail.
 
 ## Status
 
@@ -159,7 +162,12 @@ with the skid buffer's count below 2 for every input (assertion
 `ready_count_matches`); synthesis still builds it from the shared count, so
 the request's bank bits stay on that path in the netlist (runs/r20). The top
 builds of runs/r16 and runs/r18 rest on `c42ddd7`, and the second build of
-runs/r20 on `52e65ec`. The measured repeated-wire delay
+runs/r20, the builds of runs/r23 and runs/r24 and the routed top of
+runs/r26 on `52e65ec`. `0ed6753` gives the staging unit one reset register
+for each group of its logic and the L2 arbiter one of its own, all loaded
+from the same stage of the reset pipeline, since the unit's single reset
+register drove logic spread over 550 um through ten buffers (1,067 ps in
+runs/r24); the bank's RTL is unchanged. The measured repeated-wire delay
 (0.42 ps/um on M6, runs/r09) gives a one-cycle segment longer than any run
 of the strip, so no transport stage was added and hit latency stays at 10
 cycles (Weaver-GC Specification, section 15.2).
@@ -168,52 +176,45 @@ Closed: the specification, the interface, the integration notes and the
 review table, with the revision's own review (findings F1 to F10); both
 Murphi models; the testbench with twelve passing runs (workload 987 to
 994 lines per 1,000 cycles over 20 random starts, latency 10 on the far
-pairs),
-99.4% line and 99.4% branch coverage; the bank partition from synthesis to
+pairs), with reset checks of the L2 outputs' edges and of the state that
+`rst_n` clears (runs/r26),
+99.7% line and 99.4% branch coverage; the bank partition from synthesis to
 GDS, signed off with SIGNOFF PASS (28 checks, runs/r16, runs/r22); the 5:1 strip of 842.4 x 168.48 um
 within the area goal; the designed top clock tree; the cause of both top
-DRC rules of runs/r08 (runs/r11); `make handoff` for both levels.
+DRC rules of runs/r08 (runs/r11); `make handoff` for both levels, which
+wrote every view of the bank and of the routed top before its ECO
+(runs/r26).
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The top on the revised RTL and the 5:1 strip is not yet routed. On the
-  RTL of `c42ddd7` detailed route stalled at 201 violations (runs/r20). On
-  the current RTL the placement was spread at a density of 0.30 instead of
-  0.40, global route weighs each layer's resistance, and the route came
-  down to 30 violations in 21 passes, 26 of them among abutting gates of
-  the staging unit's slot logic at core 3's slice, where 804 bus chain
-  buffers stood together. The router then stalled and was stopped before
-  writing a database (runs/r24). The chain buffers are now spread along
-  the gap to their loads, which lowers the band's densest 50 um from 37.3%
-  to 31.5% of its area, and the router stops after 30 passes with what is
-  left in its report. With the buffers spread (build C) the route had 235
-  violations after 10 passes against 369, 234 of them in the same cluster
-  of the staging unit's slot logic, which needs room of its own. The clock taps are aligned again on the global
-  route's parasitics, since the trunk's branches lose their wide rule
-  there and take 110 ps a stage instead of 45 ps: the register taps then
-  lie within 962 to 994 ps at SS instead of 884 to 984 ps. Global route
-  then reads -284.4 ps before repair with 19 overflow (runs/r24), led by
-  the staging unit's reset, whose one register drives the unit through
-  ten buffers, and the multicast data. The insertion of about 980 ps on
-  the route's parasitics, against 700 ps, costs about 90 ps on every path
-  between two taps through the derates. The ECO on the routed database
-  routes every net again: a variant keeping the wires of untouched nets
-  left 1,165 violations on the bank (runs/r20), so the top's ECO needs
-  about as long as its detailed route.
-- Top timing, clocks, transitions and DRC of the routed first pass stand in
-  `signoff/pending` with the figures of runs/r08 until the revised top is
-  routed. The designed tree gives 627.0 to 740.5 ps of insertion at SS and
-  100.9 ps of flat skew on estimates at the tree stage, against 700 ps and
-  80 ps (runs/r12).
+- The revised top is routed on the RTL of `52e65ec` with no router
+  violation (runs/r26), after the band's cells were padded at every
+  legalization instead of at detailed placement alone, where the tree
+  stage had packed the staging unit's slot logic edge to edge. Before its
+  ECO it misses setup by 357.1 ps at SS (1,265 endpoints, led by nets that
+  detailed route lengthened past the slew limit), hold by 83.7 ps at FF
+  (the port slices' request inputs), the transition limit on 1,689 pins,
+  and the port registers' spread by 8.4 ps; flat across both levels it
+  reads -357.1 ps and -68.8 ps, with 199.6 ps of skew between registers
+  (runs/r26). The insertion of about 900 ps at SS, against 700 ps, costs
+  about 90 ps on every path between two taps through the derates.
+- The top's scripted ECO runs now: on the routed database it takes setup
+  to -169.2 ps and hold to +8.0 ps at FF with 1,909 hold buffers, and then
+  routes every net again, which takes about two and a half hours at 8
+  threads and has not been run to its end (runs/r26). The top on the RTL
+  of `0ed6753` is built to global route only (-204.4 ps, runs/r26).
+- Top timing, clocks and transitions stand in `signoff/pending` with the
+  figures of runs/r26.
 - M4.W.3 inside the partitions: the top's sign-off drc check draws no pins
   for the memories inside a partition, so the bank's vias onto their M4
   supply pins read as width errors there (runs/r11). This is a limit of the
   `signoff` command (`tool:` row in `signoff/pending`); `make
   signoff-drc-memories` stands in for that rule, with 0 markers on the
   placed top with the final bank and 22,560 with the memories left empty.
-  Run again with signoff 1.6d on the revised top as globally routed, the
-  check gave 4,171 M4.W.3 markers on 289 windows, all inside the
-  partitions (runs/r24).
+  Run again with signoff 1.6d on the routed revised top, the check fails
+  only M4.W.3, with 1,467 markers on 289 windows, all inside the
+  partitions, while `make signoff-drc-memories` finds none over the whole
+  die (runs/r26).
 - The mutant check at the top catches 25 of 30 mutants over all modules
   against 26 on the current RTL, because no list waits in the multicast
   queue for a withholding core under the request limit of 4 (runs/r19,
@@ -222,8 +223,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   hand), and the fifth acts only on a list pushed into the
   seventh entry of the multicast queue, deeper than the 6 lists reached in
   any run (runs/r25, `signoff/pending`).
-- The BIST run on the final netlists passes with a stand-in top written
-  from its clock-tree database (runs/r17). The exit criterion needs
-  `make exit-bist` again on the routed top's netlist.
+- The bench cannot see two reset faults: the staging unit's grant group
+  losing its reset, since every register there reloads from logic held in
+  reset before any list is shown, and a unit leaving reset one edge early,
+  since nothing reaches it before `core_req_ready` rises (runs/r26).
+- The BIST run passes on the routed top's netlist before its ECO, with the
+  final bank netlists (runs/r26); the ECO's netlist is not yet written.
 - `make signoff` has not been run end to end from a clean checkout; its
   steps were run one at a time.
