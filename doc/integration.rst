@@ -451,61 +451,41 @@ Liberty figures through them are estimates.
 12 Open items
 =============
 
-The block is not signed off. The partition passes its sign-off run (run
-r08). Every recorded layout of the top (runs r08, r11, r12 and r13) rests on
-the RTL of commit ``884559b``, which has neither the registered
-``ctrl_phase``, the reset tree, the early reset of the ready registers nor
-the request limit of the current RTL. The placed top of section 2.2 is built
-from the current RTL but has no run record. The top's misses are given in
-the following table, each with its latest figure and the run that made it.
-Figures on placement or global route rest on estimated wires and are
-estimates.
+The block is not signed off. The partition passes its sign-off run on the
+current RTL and bench (runs r22 and r26). The top was routed with no router
+violation on the RTL of commit ``52e65ec`` and judged before its ECO (run
+r26). The current RTL differs from it only in the staging unit's reset
+registers, which the routed top does not have. The top's misses are given
+in the following table, each with its latest figure and the run that made
+it.
 
 ========================== ================================================================ ===========
 Item                       Figure                                                           Run
 ========================== ================================================================ ===========
-Top setup                  -235.4 ps at SS in ``func`` and ``bist`` (1,795 endpoints), on   r08
-                           the buses from the west end into ``u_bank3`` and ``u_bank2``,
-                           ``l2_fill_data`` and the reset fan-out, routed on the die of
-                           739.6 x 183.6 um. Flat across both levels -307.7 ps
-\                          On the 5:1 strip -70.1 ps placed and -153.0 ps after the clock   r13
-                           tree (TNS -44.94 ns), on the bank beat buses and the multicast,
-                           which run in one cycle
-Top hold                   -100.9 ps at FF (1,115 endpoints) from ``l2_fill_data`` into     r08
-                           the staging buffer, -48.6 ps at SS. Flat -82.7 ps at FF
-Clock skew                 370.9 ps flat across both levels against 80 ps, routed, with     r08
-                           port registers up to 284.6 ps from the mean against 46.9 ps
-\                          Designed tree: 100.9 ps flat at SS, port registers within        r12
-                           29.6 ps, insertion up to 740.5 ps against the planned 700 ps,
-                           on the die of run r08
-Clock transitions          187 ps at TT against 60 ps on 10 ``clk_ctrl`` register pins,     r08
-                           routed. 59.5 ps with the designed tree on placement (run r12)
-Transitions                194 pins over 320 ps at SS, worst 770 ps, on bus repeaters       r08
-                           whose wires detailed routing lengthened
-DRC, M4.W.3                4,201 markers on the 282 windows checked of the placed top       r11
-                           (22,560 on the whole die of run r08), all on the partitions' V4
-                           pads of two rows on the memories' M4 supply pins. The pads are
-                           legal over the memory pin bars, which the top's check does not
-                           draw inside a partition. No fix is made
-DRC, M5.AUX.3              None on the placed top, against 54,473 in the routed top of      r11
-                           run r08, since the top's via cells are renamed in streaming.
-                           The routed top has not been streamed and checked again
-Global route on the strip  Not finished for the guided placement. The unguided placement    r13
-                           overflowed by 97,164 (65,726 on M6), and the router counts about
-                           925 M6 tracks over the banks against the 2,010 of the
-                           Weaver-GC Specification, section 9.3
-Partition abstract         The routed top of run r08 was built on the abstract from before  r08, r13
-                           the partition's ECO. Run r13 was placed on the final partition
-                           views, but no top on them has been routed
-IR drop on the strip       Not run on the 5:1 die                                           \-
+Top setup                  -357.1 ps at SS in ``func`` and ``bist`` (1,265 of 15,041        r26
+                           endpoints), on nets that detailed route lengthened past the
+                           slew limit and on the multicast data. Flat across both levels
+                           -357.1 ps. The ECO reaches -169.2 ps before routing again
+Top hold                   -83.7 ps at FF (608 endpoints) on ``core_req_addr`` into the     r26
+                           port slices, -64.7 ps at SS. Flat -68.8 ps at FF. The ECO
+                           reaches +8.0 ps before routing again
+Clock skew                 199.6 ps flat across both levels against 80 ps, insertion        r26
+                           853.4 to 1,052.9 ps at SS against the planned 700 ps
+Port registers             Up to 55.3 ps from the mean clock arrival against 46.9 ps        r26
+                           (80 of 2,489)
+Clock transitions          136.4 ps at TT against 60 ps on one scan lockup latch            r26
+Transitions                1,689 pins over 320 ps at SS, worst 833 ps                       r26
+DRC, M4.W.3                1,467 markers on the 289 windows checked of the routed top, all  r26
+                           inside the partitions, on the partitions' V4 pads of two rows
+                           on the memories' M4 supply pins. The pads are legal over the
+                           memory pin bars, which the top's check does not draw inside a
+                           partition. With the pins drawn the rule has no marker over the
+                           whole die
 ========================== ================================================================ ===========
 
 M4.W.3 can be removed at the partition with single-row V4 arrays on the
 memory pins, which halves the cuts on each pin and needs a new IR drop
-figure and a new sign-off run of the partition, or by a check of the top
-that draws the memories inside a partition as their LEF pins. Neither has
-been tried. A sign-off ``drc`` run on the placed top with the routed
-partition's GDS was stopped after 68 of its 282 windows (run r11).
+figure and a new sign-off run of the partition. This has not been tried.
 
 The findings of the Weaver-GC Design Review that are not yet shown to hold
 are the following:
@@ -518,7 +498,7 @@ are the following:
 * V4 and F10 need the outline goal in a sign-off run of the top, and V5 and
   F6 its ``clocks`` check and the flat skew and insertion check at SS.
 
-No top-level view of the current flow exists yet. The top's LEF, Liberty,
-SPEF, netlists, SDC and its scan and macro maps are written by
-``make handoff`` once the top is finished, and its final pin table by
-``make pin-tables-top``. The partition's views come from its current build.
+The top's LEF, Liberty, SPEF, netlists, SDC and its scan and macro maps are
+written by ``make handoff``, which wrote them for the routed top before its
+ECO (run r26). Its final pin table is written by ``make pin-tables-top``.
+The partition's views come from its current build.
