@@ -147,7 +147,9 @@ The requirements allow 3% static drop per rail in the functional and BIST
 modes. Because a partition's cells see the top's drop at its M5 pins plus
 their own, the limit is shared as in the following table. The figures are
 from run r08, on its die of 739.6 x 183.6 um, and rest on the stated SRAM
-powers, so they are estimates. The 5:1 die has not been run.
+powers, so they are estimates. On the routed 5:1 top the drop in ``func``
+is 1.23% on VDD and 1.28% on VSS (run r26); ``bist`` has not been run
+there.
 
 =========== ======= ================================ ===================================
 Level       Limit   ``func``                         ``bist`` (every macro active)

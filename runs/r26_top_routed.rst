@@ -364,6 +364,13 @@ SIGNOFF PASS with 28 checks and wrote the same 19 figures as run r22
 its ECO wrote both levels' views (14 listed for the bank, 15 for the top)
 and ended with ``HANDOFF PASS``.
 
+The power and IR checks were run alone on the routed top before its ECO
+(``signoff run --only power,ir``), since the stopped whole run had not
+written their figures: 264.3 mW in ``func``, and a static drop of 1.23%
+on VDD and 1.28% on VSS against 2.5%, worst in the band at x = 513 to
+517 um. The SRAMs' power is the stated one, so these are estimates.
+``bist`` mode was not run on the routed strip.
+
 10 Not run
 ==========
 
