@@ -148,8 +148,8 @@ modes. Because a partition's cells see the top's drop at its M5 pins plus
 their own, the limit is shared as in the following table. The figures are
 from run r08, on its die of 739.6 x 183.6 um, and rest on the stated SRAM
 powers, so they are estimates. On the routed 5:1 top the drop in ``func``
-is 1.23% on VDD and 1.28% on VSS (run r26); ``bist`` has not been run
-there.
+is 1.23% on VDD and 1.28% on VSS, and in ``bist`` 0.93% and 0.87%
+(run r26).
 
 =========== ======= ================================ ===================================
 Level       Limit   ``func``                         ``bist`` (every macro active)

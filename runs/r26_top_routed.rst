@@ -368,8 +368,10 @@ The power and IR checks were run alone on the routed top before its ECO
 (``signoff run --only power,ir``), since the stopped whole run had not
 written their figures: 264.3 mW in ``func``, and a static drop of 1.23%
 on VDD and 1.28% on VSS against 2.5%, worst in the band at x = 513 to
-517 um. The SRAMs' power is the stated one, so these are estimates.
-``bist`` mode was not run on the routed strip.
+517 um. In ``bist`` mode, with every macro active
+(``signoff/weaver_gc.bist.toml``), the top draws 240.9 mW and drops 0.93%
+on VDD and 0.87% on VSS, worst at the staging macros. The SRAMs' power is
+the stated one, so these figures are estimates.
 
 10 Not run
 ==========

@@ -63,7 +63,7 @@ the following table. Each figure names the run or commit that produced it.
 | Clock skew | at most 80 ps between registers at SS across both levels | 199.6 ps flat on the routed revised top before its ECO (insertion 853.4 to 1,052.9 ps at SS, the latest a scan lockup latch), banks alone 73.9 ps; 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r26 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) | runs/r08 |
 | Line and branch coverage | at least 90% | lines 99.7%, branches 99.4%; the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `0ed6753` with the reset checks |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top on the routed 5:1 strip before its ECO 1.23% (VDD) and 1.28% (VSS) in `func`, 264.3 mW, SRAM power an estimate; `bist` not run on the strip (0.93% and 1.32% on the first pass, runs/r08) | `signoff run --only power,ir`, runs/r26 |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top on the routed 5:1 strip before its ECO 1.23% (VDD) and 1.28% (VSS) in `func` at 264.3 mW, 0.93% and 0.87% in `bist` at 240.9 mW, SRAM power an estimate | `signoff run --only power,ir`, runs/r26 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` at `bea924a` (runs/r26), as in runs/r22; top: the routed revised top before its ECO passes its layout, routing, equivalence, LVS, power and IR checks, with slack, electrical and clocks open, in a whole run stopped in its drc check (runs/r26); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
