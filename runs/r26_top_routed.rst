@@ -3,9 +3,9 @@
    r26_top_routed.rst : the revised top routed and judged
    ============================================================================
 
-=====================================================
-Run r26: the revised top routed, judged and repaired
-=====================================================
+===========================================
+Run r26: the revised top routed and judged
+===========================================
 
 1 Runs
 ======
@@ -161,8 +161,9 @@ the router's and the layout checks pass, and the ``macros`` check passes
 on the final bank's views, so its pending row is removed. Setup at SS is
 worse than on the global route's parasitics (-236.9 ps), because detailed
 route lengthened nets that global route had left near the slew limit: the
-worst path runs from ``u_staging.arrive_mask[1]`` through a flop output at
-448 ps and an inverter at 461 ps of slew into a clock gate's enable. The
+worst path runs from ``u_staging.arrive_mask[1]`` through its flop output
+at 533 ps of slew (42.2 fF) and an inverter at 461 ps (49.5 fF) into a
+clock gate's enable. The
 hold misses at FF are on ``core_req_addr`` inputs into the port slices'
 skid registers, which the flow's own hold repair had left at +5.9 ps at FF
 after the tree.
@@ -228,8 +229,8 @@ Hold repair at FF               -84.8 to     1,909 hold buffers
 
 The ECO changed 6,549 cells and then routes every net again. That route
 reached half of its first pass in 12.5 minutes at 8 threads, which put the
-whole route at about two and a half hours, past the end of this session's
-runs, so it was stopped. The ECO's routed result, its threshold swaps and
+whole route at about two and a half hours, more than the time that was
+left for it, so it was stopped. The ECO's routed result, its threshold swaps and
 its final reports were not reached, and the routed top's sign-off figures
 in section 4 are those before the ECO.
 
