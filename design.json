@@ -9,6 +9,7 @@
     "rtl/weaver_bank_slots.sv",
     "rtl/weaver_bist_collar.sv",
     "rtl/weaver_bist_ctrl.sv",
+    "rtl/weaver_bist_stage.sv",
     "rtl/weaver_clock_gate.sv",
     "rtl/weaver_csr.sv",
     "rtl/weaver_gc.sv",

@@ -28,6 +28,7 @@
     "top": "weaver_tb",
     "files": [
       "rtl/weaver_bist_ctrl.sv",
+      "rtl/weaver_bist_stage.sv",
       "rtl/weaver_clock_gate.sv",
       "rtl/weaver_csr.sv",
       "rtl/weaver_gc.sv",

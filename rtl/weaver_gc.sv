@@ -279,12 +279,29 @@ module weaver_gc
   logic                              bist_background;
   logic                              bist_clear;
   logic [2:0]                        bist_select;
+  logic [NUM_BANKS-1:0]              bank_bist_mode;
+  logic [NUM_BANKS-1:0]              bank_bist_start;
+  logic [NUM_BANKS*3-1:0]            bank_bist_element;
+  logic [NUM_BANKS-1:0]              bank_bist_background;
+  logic [NUM_BANKS-1:0]              bank_bist_clear;
+  logic [NUM_BANKS*3-1:0]            bank_bist_select;
   logic [NUM_BANKS-1:0]              bank_bist_done;
   logic [NUM_BANKS*8-1:0]            bank_bist_fail;
   logic [NUM_BANKS*13-1:0]           bank_bist_result;
-  logic [1:0]                        stage_bist_done;
-  logic [1:0]                        stage_bist_fail;
-  logic [2*13-1:0]                   stage_bist_result;
+  logic [NUM_BANKS-1:0]              returned_bank_done;
+  logic [NUM_BANKS*8-1:0]            returned_bank_fail;
+  logic [NUM_BANKS*13-1:0]           returned_bank_result;
+  logic                              staging_bist_mode;
+  logic                              staging_bist_start;
+  logic [2:0]                        staging_bist_element;
+  logic                              staging_bist_background;
+  logic                              staging_bist_clear;
+  logic [1:0]                        staging_bist_done;
+  logic [1:0]                        staging_bist_fail;
+  logic [2*13-1:0]                   staging_bist_result;
+  logic [1:0]                        returned_staging_done;
+  logic [1:0]                        returned_staging_fail;
+  logic [2*13-1:0]                   returned_staging_result;
   logic [5:0]                        result_index;
   logic [12:0]                       result_value;
   logic [NUM_MACROS-1:0]             fail_mask;
@@ -456,14 +473,14 @@ module weaver_gc
     .mcast_data        (mcast_data),
     .mcast_tag         (mcast_tag),
     .empty             (staging_empty),
-    .bist_mode         (bist_mode),
-    .bist_start        (bist_start),
-    .bist_element      (bist_element),
-    .bist_background   (bist_background),
-    .bist_clear        (bist_clear),
-    .bist_done         (stage_bist_done),
-    .bist_fail         (stage_bist_fail),
-    .bist_result       (stage_bist_result)
+    .bist_mode         (staging_bist_mode),
+    .bist_start        (staging_bist_start),
+    .bist_element      (staging_bist_element),
+    .bist_background   (staging_bist_background),
+    .bist_clear        (staging_bist_clear),
+    .bist_done         (staging_bist_done),
+    .bist_fail         (staging_bist_fail),
+    .bist_result       (staging_bist_result)
   );
 
   // ==========================================================================
@@ -532,17 +549,75 @@ module weaver_gc
     .bist_background (bist_background),
     .bist_clear      (bist_clear),
     .bist_select     (bist_select),
-    .bank_done       (bank_bist_done),
-    .bank_fail       (bank_bist_fail),
-    .bank_result     (bank_bist_result),
-    .stage_done      (stage_bist_done),
-    .stage_fail      (stage_bist_fail),
-    .stage_result    (stage_bist_result),
+    .bank_done       (returned_bank_done),
+    .bank_fail       (returned_bank_fail),
+    .bank_result     (returned_bank_result),
+    .stage_done      (returned_staging_done),
+    .stage_fail      (returned_staging_fail),
+    .stage_result    (returned_staging_result),
     .sample_enable   (phase_q),
     .result_index    (result_index),
     .result_value    (result_value),
     .fail_mask       (fail_mask),
     .cycles          (bist_cycles)
+  );
+
+  // ==========================================================================
+  // BIST stages
+  // ==========================================================================
+
+  // One stage each way on every bank's run, placed about halfway from the
+  // controller to the bank, with the reset of the slices above that point
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bist_stage
+    weaver_bist_stage #(
+      .DEPTH    (1),
+      .RESULT_W (1 + 8 + 13)
+    ) u_bist_stage (
+      .clk                   (clk),
+      .rst_n                 (slice_rst_n[b/2]),
+      .controller_mode       (bist_mode),
+      .controller_start      (bist_start),
+      .controller_clear      (bist_clear),
+      .controller_element    (bist_element),
+      .controller_background (bist_background),
+      .controller_select     (bist_select),
+      .controller_result     ({returned_bank_done[b], returned_bank_fail[b*8 +: 8], returned_bank_result[b*13 +: 13]}),
+      .unit_mode             (bank_bist_mode[b]),
+      .unit_start            (bank_bist_start[b]),
+      .unit_clear            (bank_bist_clear[b]),
+      .unit_element          (bank_bist_element[b*3 +: 3]),
+      .unit_background       (bank_bist_background[b]),
+      .unit_select           (bank_bist_select[b*3 +: 3]),
+      .unit_result           ({bank_bist_done[b], bank_bist_fail[b*8 +: 8], bank_bist_result[b*13 +: 13]})
+    );
+  end
+
+  // The staging collars sit beside the controller, but they take two stages
+  // each way, one for the bank's stage and one for its port register, so
+  // that every collar runs each element in the same cycles.
+  logic [2:0] unused_staging_select;
+
+  weaver_bist_stage #(
+    .DEPTH    (2),
+    .SELECT   (1'b0),
+    .RESULT_W (2 + 2 + 2 * 13)
+  ) u_staging_bist_stage (
+    .clk                   (clk),
+    .rst_n                 (control_rst_n),
+    .controller_mode       (bist_mode),
+    .controller_start      (bist_start),
+    .controller_clear      (bist_clear),
+    .controller_element    (bist_element),
+    .controller_background (bist_background),
+    .controller_select     (3'd0),
+    .controller_result     ({returned_staging_done, returned_staging_fail, returned_staging_result}),
+    .unit_mode             (staging_bist_mode),
+    .unit_start            (staging_bist_start),
+    .unit_clear            (staging_bist_clear),
+    .unit_element          (staging_bist_element),
+    .unit_background       (staging_bist_background),
+    .unit_select           (unused_staging_select),
+    .unit_result           ({staging_bist_done, staging_bist_fail, staging_bist_result})
   );
 
   // ==========================================================================
@@ -640,15 +715,15 @@ module weaver_gc
     .l2_ready          (bank_l2_ready[0]),
     .l2_addr           (bank_l2_addr[0*BANK_ADDR_W +: BANK_ADDR_W]),
     .l2_entry          (bank_l2_entry[0*DIR_W +: DIR_W]),
-    .bist_mode         (bist_mode),
-    .bist_start        (bist_start),
-    .bist_element      (bist_element),
-    .bist_background   (bist_background),
-    .bist_select       (bist_select),
+    .bist_mode         (bank_bist_mode[0]),
+    .bist_start        (bank_bist_start[0]),
+    .bist_element      (bank_bist_element[0*3 +: 3]),
+    .bist_background   (bank_bist_background[0]),
+    .bist_select       (bank_bist_select[0*3 +: 3]),
     .bist_done         (bank_bist_done[0]),
     .bist_fail         (bank_bist_fail[0*8 +: 8]),
     .bist_result       (bank_bist_result[0*13 +: 13]),
-    .bist_clear        (bist_clear),
+    .bist_clear        (bank_bist_clear[0]),
     .ctl_hold          (ctl_hold),
     .ctl_clear         (ctl_clear),
     .ctl_clear_lru     (ctl_clear_lru),
@@ -687,15 +762,15 @@ module weaver_gc
     .l2_ready          (bank_l2_ready[1]),
     .l2_addr           (bank_l2_addr[1*BANK_ADDR_W +: BANK_ADDR_W]),
     .l2_entry          (bank_l2_entry[1*DIR_W +: DIR_W]),
-    .bist_mode         (bist_mode),
-    .bist_start        (bist_start),
-    .bist_element      (bist_element),
-    .bist_background   (bist_background),
-    .bist_select       (bist_select),
+    .bist_mode         (bank_bist_mode[1]),
+    .bist_start        (bank_bist_start[1]),
+    .bist_element      (bank_bist_element[1*3 +: 3]),
+    .bist_background   (bank_bist_background[1]),
+    .bist_select       (bank_bist_select[1*3 +: 3]),
     .bist_done         (bank_bist_done[1]),
     .bist_fail         (bank_bist_fail[1*8 +: 8]),
     .bist_result       (bank_bist_result[1*13 +: 13]),
-    .bist_clear        (bist_clear),
+    .bist_clear        (bank_bist_clear[1]),
     .ctl_hold          (ctl_hold),
     .ctl_clear         (ctl_clear),
     .ctl_clear_lru     (ctl_clear_lru),
@@ -734,15 +809,15 @@ module weaver_gc
     .l2_ready          (bank_l2_ready[2]),
     .l2_addr           (bank_l2_addr[2*BANK_ADDR_W +: BANK_ADDR_W]),
     .l2_entry          (bank_l2_entry[2*DIR_W +: DIR_W]),
-    .bist_mode         (bist_mode),
-    .bist_start        (bist_start),
-    .bist_element      (bist_element),
-    .bist_background   (bist_background),
-    .bist_select       (bist_select),
+    .bist_mode         (bank_bist_mode[2]),
+    .bist_start        (bank_bist_start[2]),
+    .bist_element      (bank_bist_element[2*3 +: 3]),
+    .bist_background   (bank_bist_background[2]),
+    .bist_select       (bank_bist_select[2*3 +: 3]),
     .bist_done         (bank_bist_done[2]),
     .bist_fail         (bank_bist_fail[2*8 +: 8]),
     .bist_result       (bank_bist_result[2*13 +: 13]),
-    .bist_clear        (bist_clear),
+    .bist_clear        (bank_bist_clear[2]),
     .ctl_hold          (ctl_hold),
     .ctl_clear         (ctl_clear),
     .ctl_clear_lru     (ctl_clear_lru),
@@ -781,15 +856,15 @@ module weaver_gc
     .l2_ready          (bank_l2_ready[3]),
     .l2_addr           (bank_l2_addr[3*BANK_ADDR_W +: BANK_ADDR_W]),
     .l2_entry          (bank_l2_entry[3*DIR_W +: DIR_W]),
-    .bist_mode         (bist_mode),
-    .bist_start        (bist_start),
-    .bist_element      (bist_element),
-    .bist_background   (bist_background),
-    .bist_select       (bist_select),
+    .bist_mode         (bank_bist_mode[3]),
+    .bist_start        (bank_bist_start[3]),
+    .bist_element      (bank_bist_element[3*3 +: 3]),
+    .bist_background   (bank_bist_background[3]),
+    .bist_select       (bank_bist_select[3*3 +: 3]),
     .bist_done         (bank_bist_done[3]),
     .bist_fail         (bank_bist_fail[3*8 +: 8]),
     .bist_result       (bank_bist_result[3*13 +: 13]),
-    .bist_clear        (bist_clear),
+    .bist_clear        (bank_bist_clear[3]),
     .ctl_hold          (ctl_hold),
     .ctl_clear         (ctl_clear),
     .ctl_clear_lru     (ctl_clear_lru),
