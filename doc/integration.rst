@@ -354,8 +354,10 @@ The sequence is as follows.
    ``MACRO_RESULT`` of every macro whose mask bit is set.
 
 The run ends by clearing every valid and pseudo-LRU bit, so the cache
-starts empty afterwards. The march of all 34 macros took 5,204 cycles in the
-testbench's ``+test=bist`` run of run r10, against the limit of 8,000.
+starts empty afterwards. The march of all 34 macros takes 5,228 cycles with
+the BIST stages, in the testbench's ``+test=bist`` run on commit
+``5fc7b58`` as the Weaver-GC Specification, section 13.2, derives it,
+against the limit of 8,000.
 
 9.2 Result registers
 --------------------

@@ -52,8 +52,9 @@ Staging buffer        top    2 x fakeram7_64x256 (macro 0 holds fill beat 0, mac
 Response crossbar     top    Response scheduler at the middle of the strip, line credit
                              counters and the port slices' beat muxes
 Transport stages      top    One register stage on each bank's beat bus, on the multicast
-                             bus and on the select to each slice, and on the request bus
-                             and slot credit of every far pair (section 15.2)
+                             bus and on the select to each slice, on the request bus
+                             and slot credit of every far pair, and each way on every
+                             bank's BIST broadcast and results (section 15.2)
 L2 request arbiter    top    Round robin over the four banks' L2 reads
 BIST controller       top    March sequencer, result registers, AXI4-Lite slave on
                              ``clk_ctrl``
@@ -388,8 +389,8 @@ slot logic into whole rows under one M5 strap's via stack, where the
 detailed route stalled. With the padding kept, the route ended with no
 violation after 14 passes (run r26). The
 margin was left for transport stages, about 1,500 flops of 0.29 um2 for each
-stage on every bus. The stages of section 15.2 hold 1,089 flops, about
-316 um2. The end regions add about 18,000 um2 for the logic that
+stage on every bus. The stages of section 15.2 hold 1,291 flops, about
+374 um2. The end regions add about 18,000 um2 for the logic that
 does not need to sit under a core.
 
 The buses along the strip run on M6, east and west, and reach the bank pins
@@ -539,7 +540,8 @@ and their registers are given in the following table.
 ====================== ========================== ========================================= =====
 Register               Region                     Units                                     Loads
 ====================== ========================== ========================================= =====
-``control_rst_n``      West end                   Quiescing and commands, BIST controller     198
+``control_rst_n``      West end                   Quiescing and commands, BIST controller,    198
+                                                  BIST stage of the staging macros
 ``l2_arb_rst_n``       West end, south            L2 request arbiter                           45
 ``staging_rst_n[0]``   North band, cores 2 to 4   Staging fill group: L2 fill beats, slot     217
                                                   free list, waiting lines, fill-write
@@ -552,14 +554,16 @@ Register               Region                     Units                         
                                                   register, armed list to the scheduler
 ``slice_rst_n[g]``     North band                 Port slices 2g and 2g + 1 with their         76
                                                   select and request stages, beat stage
-                                                  of bank g
+                                                  of bank g, and for g of 0 and 1 the
+                                                  BIST stages of banks 2g and 2g + 1
 ``sched_rst_n``        Middle of the north band   Response scheduler                          140
 ====================== ========================== ========================================= =====
 
 The loads are the cell inputs that each register drives through its
 inverters and buffers in the top synthesized from commit ``0ed6753``,
 before the transport stages, which add 1 to 11 valid and credit flops to
-each register that resets them. The
+each register that resets them. The BIST stages add 6 flops each to
+``control_rst_n``, ``slice_rst_n[0]`` and ``slice_rst_n[1]``. The
 staging regions are where each group's registers were placed in the
 globally routed top of run r24 (build D). In that run a single register
 still reset the staging unit and the L2 arbiter, and its path through ten
@@ -689,11 +693,11 @@ between a macro's read data and its functional capture flop. Each collar keeps
 a sticky fail flag and the background, element and address of its first
 failure.
 
-The controller broadcasts March C- elements over a registered bus, which the
-partition registers again at its port, and all 34 macros run at once. Each
-collar steps through its own depth, and the controller starts the next element
-once every collar reports done. The elements are given in the following table,
-where 0 is the background and 1 its inverse.
+The controller broadcasts March C- elements over a registered bus, and all
+34 macros run at once. Each collar steps through its own depth, and the
+controller starts the next element once every collar reports done. The
+elements are given in the following table, where 0 is the background and 1
+its inverse.
 
 ======= ========= ==============
 Element Order     Operations
@@ -713,10 +717,105 @@ checkerboard, in which even words hold 0x5...5 and odd words 0xA...A. Bank
 Weaver-GC Interface, section 9.2. A bank's results leave on ``bist_fail`` and, for the macro chosen by
 ``bist_select``, on ``bist_result``.
 
+13.1 Broadcast and result stages
+--------------------------------
+
+Each bank's copy of the broadcast (``bist_mode``, ``bist_start``,
+``bist_element``, ``bist_background``, ``bist_clear`` and ``bist_select``)
+passes one BIST stage on its way along the strip, and the partition registers
+it again at its port. The bank's ``bist_done``, ``bist_fail`` and
+``bist_result`` come back through the same stage (section 15.2). The staging
+macros' collars stand beside the controller at the west end and have no port
+register, but their copy passes two stages each way, one in place of the
+bank's stage and one in place of its port register. Every collar therefore
+acts on each broadcast at the same edge, the third after the controller's
+register, and each collar's done and fail flags pass two registers on their
+way back to the controller's arrival registers, whichever unit holds the
+collar. Every collar then runs each element in the same cycles, so one
+count serves them all in the march length and the clear below.
+
+In each stage the mode, start and clear flops take a synchronous reset from
+the reset tree (section 11), each bank's copy from ``slice_rst_n[b/2]`` and
+the staging copy from ``control_rst_n``. They leave reset on the same edge as
+the controller, so no start, clear or mode from before a reset can reach a
+collar. The element, background and select flops and every result flop have
+no reset. Element and background are read only with a start and the select
+only by a result read, which waits for the stages. The results carry the
+units' reset values for as long as ``rst_n`` lasts, and the partitions leave
+reset two edges after the controller, so the controller never reads a result
+from before the reset. A BIST run cut by ``rst_n`` still reads as aborted,
+since the control domain decides that from ``CORE_READY`` alone.
+
+13.2 March length
+-----------------
+
 The march length is set by the 256-word data macros. It takes 10 operations
 per word x 256 words x 2 backgrounds = 5,120 cycles, and each of the 12
-element starts adds about 7 cycles of broadcast, port registers and done
-collection. The estimate is about 5,200 cycles against the limit of 8,000.
+elements adds the 9 cycles of the following table, in which cycle 1 is the
+controller's start state. ``BIST_CYCLES`` therefore reads 5,120 + 12 x 9 =
+5,228 against the limit of 8,000. Before the stages each element added 7
+cycles and the march took 5,204 (run r10).
+
+===== =============================================================
+Cycle Register loaded at the end of the cycle
+===== =============================================================
+1     Controller's ``bist_start``
+2     BIST stage
+3     Partition's port register
+4     Collar's element and address, the first operation follows
+\-    One cycle per operation of the element
+5     Collar's finish register
+6     Collar's done flag
+7     Partition's ``bist_done``
+8     BIST stage
+9     Controller's arrival register, the next start state follows
+===== =============================================================
+
+13.3 Guards and waits
+---------------------
+
+After each start the controller ignores done for ``GUARD_CYCLES`` = 8 cycles,
+because each collar's done of the previous element is still on its way back.
+Counting the edge that loads the controller's ``bist_start`` as edge 0, a
+bank's cleared done reaches the arrival register at edge 5, since the
+partition forces ``bist_done`` low while the start is in its port register,
+and a staging macro's at edge 6. The controller first judges done on the
+value loaded at edge ``GUARD_CYCLES`` + 1 = 9, three edges after the last
+stale one, and a guard of 5 would still cover it. A guard has no effect on
+the march length as long as it is shorter than an element.
+
+``bist_clear`` takes the same path as the start and clears the fail flags at
+edge 3 after the controller's register. The controller loads the first
+start at edge 10, so every flag is clear before the first read. At the end of the march
+``bist_mode`` falls at the controller, and every collar's muxes return to the
+functional path three edges later. The controller reports the end five edges
+after ``bist_mode`` falls, quiescing pulses ``ctl_clear`` to the partitions
+at the sixth, and ``core_req_ready`` rises no earlier than the twelfth, so
+no request reaches a macro on the BIST path and every valid bit is clear
+before the first one arrives.
+
+A ``MACRO_RESULT`` read selects the macro through ``bist_select`` and
+gathers the result through the registers of the following table, in core
+edges from the ``clk_ctrl`` edge that loads the macro index. The slave waits
+``RESULT_WAIT`` = 4 control cycles before it loads ``csr_rdata``, at core
+edge 10, so the result may arrive as late as edge 9. It arrives at edge 8, one
+edge of margin, where it arrived at edge 6 before the stages. A staging
+macro's result needs no select and arrives at edge 4.
+
+==== ===============================================================
+Edge Register
+==== ===============================================================
+0    ``result_index`` in the slave
+1    Controller's index, in the core cycle after the ``clk_ctrl`` edge
+2    Controller's ``bist_select`` and source select
+3    BIST stage
+4    Partition's port register
+5    Partition's ``bist_result``
+6    BIST stage
+7    Controller's masked result beside its source
+8    ``result_value``
+10   ``csr_rdata``, after ``RESULT_WAIT``
+==== ===============================================================
 
 14 Scan
 =======
@@ -729,8 +828,10 @@ before the transport stages held 31,779 flops in run r28, and the banks'
 one. The transport stages of section 15.2 add 1,089 flops to the RTL, and
 the top synthesized from commit ``cf71fc6`` holds 7,328 flops
 (``make synth-top``), 1,077 more, since the 12 that feed only an assertion
-fall away. 8 chains of 800 hold at most 6,400, so the top has 10 chains,
-about 733 flops each, on ``scan_in[49:40]`` and ``scan_out[49:40]``.
+fall away. The BIST stages add 202 flops, of which synthesis keeps 190
+(section 15.2), and the top synthesized from commit ``5fc7b58`` holds 7,518.
+8 chains of 800 hold at most 6,400, so the top has 10 chains, about 752
+flops each, on ``scan_in[49:40]`` and ``scan_out[49:40]``.
 
 Every clock gate is an ``ICGx*`` cell with its
 test enable on ``scan_en``, except the ``clk_ctrl`` gate, whose test enable is
@@ -853,6 +954,10 @@ Scheduler to ``u_bank0``          register to pin  271 um  440 um  None
 (grant)
 Staging unit to ``u_bank3``       register to pin  685 um  440 um  None in this revision
 (fill-write)
+BIST controller to ``u_bank3``    register to pin  650 um  440 um  BIST stage, halfway
+(broadcast)
+``u_bank3`` to BIST controller    pin to register  650 um  480 um  BIST stage, halfway
+(results)
 ================================= ================ ======= ======= ========================
 
 The runs of port slices 4 to 7 mirror those of slices 3 to 0. A port slice
@@ -901,19 +1006,29 @@ Multicast stage (valid, data, tags)   1       177              ``u_mcast_stage``
 Select stage (valid, source)          8       4                ``g_slice[c].u_select_stage``
 Request stage (address and tag)       8       38               ``g_slice[c].u_request_stage``
 Request stage (valid and credit)      12      2                ``g_slice[c].u_request_stage``
-Total                                         1,089
+BIST stage of a bank                  4       32               ``g_bist_stage[b].u_bist_stage``
+BIST stage of the staging macros      1       74               ``u_staging_bist_stage``
+Total                                         1,291
 ===================================== ======= ================ ==============================
 
 The core index of a beat feeds only an assertion in the slice, so
-synthesis can remove its 12 flops. The fill-write bus (685 um on the
-placed top of run r13), the L2 arbiter's request and ready to ``u_bank3``
-and the BIST buses to ``u_bank3`` also exceed their segments at 1 ps/um
-from the west end. They are not among the failing families of the routed top (run r28)
-and have no stage in this revision, so placed timing of the revised top
-decides them. A stage on ``l2_ready`` would need the arbiter to offer ready
-one cycle earlier for a holding register that is free by then, since the
-bank takes ``l2_ready`` and ``l2_valid`` in the same cycle at its port.
-The check of every segment is placed timing at SS (review finding V1).
+synthesis can remove its 12 flops. The BIST stages are described in
+section 13.1. Each bank's copy stands about halfway between the controller,
+taken at the middle of the west region, and the bank's pins, which leaves
+about 325 um on either side of ``u_bank3``'s copy. The staging copy stands beside the controller,
+and synthesis removes its 12 result flops whose address bits are constant
+for the 64-word staging macros, so the top synthesized from commit
+``5fc7b58`` holds 190 BIST stage flops (``make synth-top``). Without a
+stage the BIST bus from the controller into ``u_bank3`` was the worst path
+of build H6 at global route, at -221.5 ps (run r32).
+
+The fill-write bus (685 um on the placed top of run r13) and the L2
+arbiter's request and ready to ``u_bank3`` also exceed their segments at
+1 ps/um from the west end, and have no stage in this revision. A stage on
+``l2_ready`` would need the arbiter to offer ready one cycle earlier for a
+holding register that is free by then, since the bank takes ``l2_ready``
+and ``l2_valid`` in the same cycle at its port. The check of every segment
+is placed timing at SS (review finding V1).
 
 With the stages the cycle counts on these buses are those of the
 following table, counted at the ports of the slices.

@@ -509,10 +509,10 @@
   localparam int FAULT_STAGE_MACRO = 33;        // staging macro 1
 
   // March C- length: 10 operations per word, 256 words, two backgrounds,
-  // and about 7 cycles for each of the 12 element starts
+  // and 9 cycles for each of the 12 element starts
   localparam int MARCH_OPERATIONS  = 10 * 256 * 2;
-  localparam int START_MIN         = 4;
-  localparam int START_MAX         = 10;
+  localparam int START_CYCLES      = 9;
+  localparam int MARCH_CYCLES      = MARCH_OPERATIONS + 12 * START_CYCLES;
 
   function automatic string macro_path(int macro);
     if (macro >= 32)
@@ -630,9 +630,9 @@
     $display("FIGURE bist_cycles %0d", clean_cycles);
     if (clean_cycles == 0 || clean_cycles > BIST_LIMIT)
       fail($sformatf("BIST_CYCLES %0d, limit %0d", clean_cycles, BIST_LIMIT));
-    if (clean_cycles < MARCH_OPERATIONS + 12 * START_MIN || clean_cycles > MARCH_OPERATIONS + 12 * START_MAX)
-      fail($sformatf("BIST_CYCLES %0d, expected %0d operations and %0d to %0d cycles per element start",
-                     clean_cycles, MARCH_OPERATIONS, START_MIN, START_MAX));
+    if (clean_cycles != MARCH_CYCLES)
+      fail($sformatf("BIST_CYCLES %0d, expected %0d operations and %0d cycles per element start, %0d",
+                     clean_cycles, MARCH_OPERATIONS, START_CYCLES, MARCH_CYCLES));
     csr_expect(REG_FAIL_LO, 0, "clean BIST fail mask");
     csr_expect(REG_FAIL_HI, 0, "clean BIST fail mask");
     for (int macro = 0; macro < 34; macro += 11)

@@ -55,8 +55,8 @@ the following table. Each figure names the run or commit that produced it.
 |---|---|---|---|
 | Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
 | Hit latency without contention | at most 14 cycles | 11 cycles on the near pairs, 12 on the far pairs (core 0 to bank 3, core 7 to bank 0), with the transport stages; 10 on every pair without them (runs/r10) | bench `+test=latency`, runs/r29 |
-| BIST of all 34 macros | at most 8,000 cycles | 5,204 cycles | bench `+test=bist`, runs/r10 |
-| BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles, tag, data and staging faults named, on the ECO'd top's final netlist of runs/r28 with the final bank netlists (runs/r30); on the routed top's netlist before its ECO (runs/r26) | `make exit-bist`, runs/r26, runs/r30 |
+| BIST of all 34 macros | at most 8,000 cycles | 5,228 cycles with the BIST stages (commit `5fc7b58`), 5,204 without them (runs/r10) | bench `+test=bist` |
+| BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles before the BIST stages, tag, data and staging faults named, on the ECO'd top's final netlist of runs/r28 with the final bank netlists (runs/r30); on the routed top's netlist before its ECO (runs/r26) | `make exit-bist`, runs/r26, runs/r30 |
 | Throughput under bank conflicts | reported | 860 to 919 lines per 1,000 cycles over 12 seeds with the transport stages (commit `4ba26ce`), 851 to 908 without them (commit `531a39b`); 871 to 932 at commit 1105639 | bench `+test=random`, runs/r29 |
 | Bank setup at SS, routed, extracted | met in every mode | +2.5 ps in `func` and `bist`, +5.7 ns in `shift` | `signoff run`, runs/r08, runs/r16 |
 | Bank hold, routed, extracted | met in every mode | +1.4 ps at FF, +7.7 ps at SS and TT | `signoff run`, runs/r08, runs/r16 |
@@ -233,13 +233,13 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   460 to 603 ps transitions until the ECO. With the trunk along the band's
   south edge (build H6) the route ends at 20 overflow and -221.5 ps, those
   registers about 76 ps apart, led by the BIST bus into `u_bank3`, which
-  has no stage. The taps are no longer aligned
+  had no stage and has one each way since commit `5fc7b58` (not placed
+  yet). The taps are no longer aligned
   at global route: delay buffers there had the router take the west clock
   branch on M4 and M5 (300 ps late), and threshold swaps there read the
   swapped nets without the route's parasitics.
-  The fill-write bus, the L2 arbiter's buses and the BIST buses to
-  `u_bank3` exceed a segment at 1 ps/um and have no stage yet (section
-  15.2). The workload falls to 980 lines per 1,000 cycles at 2 of 20
+  The fill-write bus and the L2 arbiter's buses to `u_bank3` exceed a
+  segment at 1 ps/um and have no stage yet (section 15.2). The workload falls to 980 lines per 1,000 cycles at 2 of 20
   starts, the target itself (runs/r29).
 - The top on the RTL of `0ed6753` is routed with no router violation,
   repaired by its scripted ECO, routed again and its clock taps aligned
