@@ -236,10 +236,14 @@ module weaver_gc
   logic [TAGS_W-1:0]                 mcast_beat_tag;
 
   // Fill path
+  logic [NUM_BANKS-1:0]              staging_fill_valid;
+  logic [DIR_W-1:0]                  staging_fill_entry;
+  logic [SLOT_W-1:0]                 staging_fill_slot;
+  logic [BEAT_W-1:0]                 staging_fill_data;
   logic [NUM_BANKS-1:0]              fill_valid;
-  logic [DIR_W-1:0]                  fill_entry;
-  logic [SLOT_W-1:0]                 fill_slot;
-  logic [BEAT_W-1:0]                 fill_data;
+  logic [DIR_W-1:0]                  fill_entry [NUM_BANKS/2];
+  logic [SLOT_W-1:0]                 fill_slot [NUM_BANKS/2];
+  logic [BEAT_W-1:0]                 fill_data [NUM_BANKS/2];
   logic [NUM_BANKS-1:0]              waiters_valid;
   logic [NUM_BANKS*SLOT_W-1:0]       waiters_slot;
   logic [NUM_BANKS*NUM_CORES-1:0]    waiters_mask;
@@ -456,10 +460,10 @@ module weaver_gc
     .l2_fill_id        (l2_fill_id),
     .l2_fill_data      (l2_fill_data),
     .l2_fill_credit    (l2_fill_credit),
-    .fill_valid        (fill_valid),
-    .fill_entry        (fill_entry),
-    .fill_slot         (fill_slot),
-    .fill_data         (fill_data),
+    .fill_valid        (staging_fill_valid),
+    .fill_entry        (staging_fill_entry),
+    .fill_slot         (staging_fill_slot),
+    .fill_data         (staging_fill_data),
     .waiters_valid     (waiters_valid),
     .waiters_slot      (waiters_slot),
     .waiters_mask      (waiters_mask),
@@ -482,6 +486,28 @@ module weaver_gc
     .bist_fail         (staging_bist_fail),
     .bist_result       (staging_bist_result)
   );
+
+  // ==========================================================================
+  // Fill-write stages
+  // ==========================================================================
+
+  // One stage for each pair of banks, placed about halfway along the run to
+  // the pair. Header and beats pass it alike, so the banks see them
+  // FILL_DATA_OFFSET apart as before.
+  for (genvar p = 0; p < NUM_BANKS / 2; p++) begin : g_fill_stage
+    weaver_transport #(
+      .VALID_W (2),
+      .DATA_W  (DIR_W + SLOT_W + BEAT_W),
+      .KEEP    (1'b1)
+    ) u_fill_stage (
+      .clk       (clk),
+      .rst_n     (staging_rst_n[0]),
+      .in_valid  (staging_fill_valid[2*p +: 2]),
+      .in_data   ({staging_fill_entry, staging_fill_slot, staging_fill_data}),
+      .out_valid (fill_valid[2*p +: 2]),
+      .out_data  ({fill_entry[p], fill_slot[p], fill_data[p]})
+    );
+  end
 
   // ==========================================================================
   // L2 request arbiter
@@ -704,9 +730,9 @@ module weaver_gc
     .sched_grant_core  (sched_grant_core[0*CORE_W +: CORE_W]),
     .sched_credit      (sched_credit),
     .fill_valid        (fill_valid[0]),
-    .fill_entry        (fill_entry),
-    .fill_slot         (fill_slot),
-    .fill_data         (fill_data),
+    .fill_entry        (fill_entry[0]),
+    .fill_slot         (fill_slot[0]),
+    .fill_data         (fill_data[0]),
     .waiters_valid     (waiters_valid[0]),
     .waiters_slot      (waiters_slot[0*SLOT_W +: SLOT_W]),
     .waiters_mask      (waiters_mask[0*NUM_CORES +: NUM_CORES]),
@@ -751,9 +777,9 @@ module weaver_gc
     .sched_grant_core  (sched_grant_core[1*CORE_W +: CORE_W]),
     .sched_credit      (sched_credit),
     .fill_valid        (fill_valid[1]),
-    .fill_entry        (fill_entry),
-    .fill_slot         (fill_slot),
-    .fill_data         (fill_data),
+    .fill_entry        (fill_entry[0]),
+    .fill_slot         (fill_slot[0]),
+    .fill_data         (fill_data[0]),
     .waiters_valid     (waiters_valid[1]),
     .waiters_slot      (waiters_slot[1*SLOT_W +: SLOT_W]),
     .waiters_mask      (waiters_mask[1*NUM_CORES +: NUM_CORES]),
@@ -798,9 +824,9 @@ module weaver_gc
     .sched_grant_core  (sched_grant_core[2*CORE_W +: CORE_W]),
     .sched_credit      (sched_credit),
     .fill_valid        (fill_valid[2]),
-    .fill_entry        (fill_entry),
-    .fill_slot         (fill_slot),
-    .fill_data         (fill_data),
+    .fill_entry        (fill_entry[1]),
+    .fill_slot         (fill_slot[1]),
+    .fill_data         (fill_data[1]),
     .waiters_valid     (waiters_valid[2]),
     .waiters_slot      (waiters_slot[2*SLOT_W +: SLOT_W]),
     .waiters_mask      (waiters_mask[2*NUM_CORES +: NUM_CORES]),
@@ -845,9 +871,9 @@ module weaver_gc
     .sched_grant_core  (sched_grant_core[3*CORE_W +: CORE_W]),
     .sched_credit      (sched_credit),
     .fill_valid        (fill_valid[3]),
-    .fill_entry        (fill_entry),
-    .fill_slot         (fill_slot),
-    .fill_data         (fill_data),
+    .fill_entry        (fill_entry[1]),
+    .fill_slot         (fill_slot[1]),
+    .fill_data         (fill_data[1]),
     .waiters_valid     (waiters_valid[3]),
     .waiters_slot      (waiters_slot[3*SLOT_W +: SLOT_W]),
     .waiters_mask      (waiters_mask[3*NUM_CORES +: NUM_CORES]),

@@ -4,7 +4,8 @@
 
 module weaver_transport #(
   parameter int VALID_W = 1,
-  parameter int DATA_W  = 1
+  parameter int DATA_W  = 1,
+  parameter bit KEEP    = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -23,9 +24,17 @@ module weaver_transport #(
   end
 
   // Data takes no reset and no enable, because every reader qualifies it
-  // with the valid bits that travel beside it
-  always_ff @(posedge clk) begin
-    out_data <= in_data;
+  // with the valid bits that travel beside it. Copies of one bus, each
+  // placed along its own run, keep their flops, which synthesis would
+  // otherwise merge.
+  if (KEEP) begin : g_keep
+    (* keep *) always_ff @(posedge clk) begin
+      out_data <= in_data;
+    end
+  end else begin : g_merge
+    always_ff @(posedge clk) begin
+      out_data <= in_data;
+    end
   end
 
 endmodule

@@ -788,6 +788,10 @@
       "random":       test_random();
       "modes":        test_modes();
       "merge":        test_merge();
+      "fill_in_stage": begin
+        power_on();
+        test_fill_in_stage();
+      end
       "credit_stall": test_credit_stall();
       "staging":      test_staging();
       "staging_held_by_stalled_core":

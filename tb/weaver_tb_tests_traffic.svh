@@ -442,6 +442,70 @@
     wait_idle(4000, "random merges");
 
     test_directory_storm();
+    test_fill_in_stage();
+  endtask
+
+  // ==========================================================================
+  // Requests around a fill in its transport stage
+  // ==========================================================================
+
+  longint fill_first_edge;
+  bit     fill_second_beat;
+
+  // Edge that samples the first beat of the last L2 fill
+  always @(negedge clk)
+    if (l2_fill_valid) begin
+      if (!fill_second_beat)
+        fill_first_edge = cycle + 1;
+      fill_second_beat = !fill_second_beat;
+    end
+    else begin
+      fill_second_beat = 1'b0;
+    end
+
+  // Core 0 misses a line of bank 3, and once the L2 returns it a second
+  // request reads the line at each offset from 0 to 23 cycles after the
+  // fill's first beat: from core 6, which merges into the open entry or
+  // hits behind the fill, and from core 0 with another tag, which waits for
+  // the entry to close or hits. Some offset reaches the directory while the
+  // fill is in its stage between the staging unit and the bank. Every line
+  // must be read from the L2 once and reach both requests.
+  task automatic test_fill_in_stage();
+    localparam int OFFSETS = 24;
+    logic [33:0] line;
+    longint      offset;
+    longint      earliest [2];
+    longint      latest [2];
+    int          second_core;
+
+    l2_delay_min = 20;
+    l2_delay_max = 20;
+    earliest     = '{1000, 1000};
+    latest       = '{-1000, -1000};
+    for (int round = 0; round < 2 * OFFSETS; round++) begin
+      line        = make_addr(3, 40 + round % 8, 900 + round);
+      second_core = (round < OFFSETS) ? 6 : 0;
+      push_directed(0, line, 1);
+      while (reads_of(line) == 0)
+        @(negedge clk);
+      @(posedge l2_fill_valid);
+      wait_drive(cycle + round % OFFSETS);
+      push_directed(second_core, line, 2);
+      do
+        @(negedge clk);
+      while (accept_edge[second_core] <= fill_first_edge);
+      offset = accept_edge[second_core] - fill_first_edge;
+      if (offset < earliest[round / OFFSETS])
+        earliest[round / OFFSETS] = offset;
+      if (offset > latest[round / OFFSETS])
+        latest[round / OFFSETS] = offset;
+      wait_idle(1000, "fill in stage");
+      if (reads_of(line) != 1)
+        fail($sformatf("fill in stage, core %0d taken %0d edges after the fill: %0d L2 reads of 0x%09h, expected 1",
+                       second_core, offset, reads_of(line), line));
+    end
+    $display("fill_in_stage: core 6 taken %0d to %0d and core 0 %0d to %0d edges after the fill's first beat",
+             earliest[0], latest[0], earliest[1], latest[1]);
   endtask
 
   // Each core keeps one miss to a new line of bank 3 outstanding while the L2
