@@ -410,7 +410,9 @@ The models leave out the following, and the testbench must cover them:
   banks and order between banks are not modelled;
 * the response scheduler's busy windows, the at most 4 cycles of port hold
   for a multicast, and fairness of any arbiter;
-* the timing of the staging macros (R8) and the fill-write bus offset;
+* the timing of the staging macros (R8), the fill-write bus offset and the
+  bus's transport stage, since a fill header may arrive in any cycle in
+  which its entry is open;
 * ``rst_n`` and ``ctrl_rst_n`` (including case C3) and BIST;
 * input slots 2 deep and skid buffers 2 deep, which allow a second request of
   a core to wait behind a rejected head;

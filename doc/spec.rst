@@ -53,8 +53,9 @@ Response crossbar     top    Response scheduler at the middle of the strip, line
                              counters and the port slices' beat muxes
 Transport stages      top    One register stage on each bank's beat bus, on the multicast
                              bus and on the select to each slice, on the request bus
-                             and slot credit of every far pair, and each way on every
-                             bank's BIST broadcast and results (section 15.2)
+                             and slot credit of every far pair, on the fill-write bus of
+                             each pair of banks, and each way on every bank's BIST
+                             broadcast and results (section 15.2)
 L2 request arbiter    top    Round robin over the four banks' L2 reads
 BIST controller       top    March sequencer, result registers, AXI4-Lite slave on
                              ``clk_ctrl``
@@ -220,6 +221,20 @@ pseudo-LRU state, closes the directory entry and sends the waiter list
 macro k. A request ahead of the fill in the pipeline merges into the entry
 before it closes, and a request behind it hits, so each line has one L2 read
 and one copy.
+
+On its way to the banks the fill-write bus passes one transport stage for
+each pair of banks (section 15.2). Header and beats pass it alike, so a
+bank sees them ``FILL_DATA_OFFSET`` apart, one cycle after the staging unit
+sends them. While a fill is in the stage its directory entry is still open.
+A request that reaches C meanwhile merges into the entry, or waits for it to
+close when its core's waiter slot is taken, and the waiter list that the
+fill sends at C names every merged core. The staging unit keeps the slot
+and its entry reserved in the multicast queue until that list has arrived
+and its last waiter is served, so the stage moves the list, the multicast
+and the slot's release one cycle later and changes no rule of this
+section. The testbench reads a line from a second core at every offset from
+1 to 24 cycles after the line's first fill beat, which covers the cycles in
+which the fill is in its stage.
 
 The multicast queue holds up to 12 waiter lists. A list stays in the entry
 it was pushed into until it is removed, and an age order over the entries
@@ -389,8 +404,8 @@ slot logic into whole rows under one M5 strap's via stack, where the
 detailed route stalled. With the padding kept, the route ended with no
 violation after 14 passes (run r26). The
 margin was left for transport stages, about 1,500 flops of 0.29 um2 for each
-stage on every bus. The stages of section 15.2 hold 1,291 flops, about
-374 um2. The end regions add about 18,000 um2 for the logic that
+stage on every bus. The stages of section 15.2 hold 1,569 flops, about
+455 um2. The end regions add about 18,000 um2 for the logic that
 does not need to sit under a core.
 
 The buses along the strip run on M6, east and west, and reach the bank pins
@@ -545,8 +560,9 @@ Register               Region                     Units                         
 ``l2_arb_rst_n``       West end, south            L2 request arbiter                           45
 ``staging_rst_n[0]``   North band, cores 2 to 4   Staging fill group: L2 fill beats, slot     217
                                                   free list, waiting lines, fill-write
-                                                  buffer and bus, macro reads and their
-                                                  deadlines, fill credits, BIST collars
+                                                  buffer, bus and stages, macro reads and
+                                                  their deadlines, fill credits, BIST
+                                                  collars
 ``staging_rst_n[1]``   North band, cores 3 and 4  Staging list group: waiter list arrival,     40
                                                   multicast queue, list entries, multicast
                                                   bus valid, multicast stage
@@ -663,9 +679,11 @@ leaves the skid buffer and the credit returns only once the bank has freed its
 input slot, so a request anywhere between a slice and a bank, in a transport
 stage included, keeps step 2 waiting (review finding V3). A credit on its
 way back through a far pair's stage has not reached the slice's count yet,
-so it keeps step 2 waiting as well. The last request can be taken one edge
-after step 1 begins, and its slice reads busy from the next edge until the
-credit is home, which restarts the 8 idle cycles that step 2 counts. An
+so it keeps step 2 waiting as well. A fill in its stage keeps its
+directory entry open and its staging slot taken, so it keeps step 3
+waiting. The last request can be taken one edge after step 1 begins, and
+its slice reads busy from the next edge until the credit is home, which
+restarts the 8 idle cycles that step 2 counts. An
 assertion (``stages_empty_in_hold``) checks that no request stage holds a
 request or a credit while ``ctl_hold`` is high. An earlier rule
 sampled the banks alone, so such a request could meet the collars during a
@@ -830,8 +848,11 @@ the top synthesized from commit ``cf71fc6`` holds 7,328 flops
 (``make synth-top``), 1,077 more, since the 12 that feed only an assertion
 fall away. The BIST stages add 202 flops, of which synthesis keeps 190
 (section 15.2), and the top synthesized from commit ``5fc7b58`` holds 7,518.
-8 chains of 800 hold at most 6,400, so the top has 10 chains, about 752
-flops each, on ``scan_in[49:40]`` and ``scan_out[49:40]``.
+The fill stages add 278, and the top synthesized from commit ``38081b9``
+holds 7,796. 8 chains of 800 hold at most 6,400, so the top has 10 chains,
+about 780 flops each, on ``scan_in[49:40]`` and ``scan_out[49:40]``. That
+leaves about 200 flops for further stages before the top needs an eleventh
+chain and a scan port of its own.
 
 Every clock gate is an ``ICGx*`` cell with its
 test enable on ``scan_en``, except the ``clk_ctrl`` gate, whose test enable is
@@ -952,7 +973,7 @@ Scheduler to port slice 0         register to      368 um  630 um  Select stage,
 (select)                          register                         the beats
 Scheduler to ``u_bank0``          register to pin  271 um  440 um  None
 (grant)
-Staging unit to ``u_bank3``       register to pin  685 um  440 um  None in this revision
+Staging unit to ``u_bank3``       register to pin  685 um  440 um  Fill stage, halfway
 (fill-write)
 BIST controller to ``u_bank3``    register to pin  650 um  440 um  BIST stage, halfway
 (broadcast)
@@ -1008,7 +1029,8 @@ Request stage (address and tag)       8       38               ``g_slice[c].u_re
 Request stage (valid and credit)      12      2                ``g_slice[c].u_request_stage``
 BIST stage of a bank                  4       32               ``g_bist_stage[b].u_bist_stage``
 BIST stage of the staging macros      1       74               ``u_staging_bist_stage``
-Total                                         1,291
+Fill stage of a pair of banks         2       139              ``g_fill_stage[p].u_fill_stage``
+Total                                         1,569
 ===================================== ======= ================ ==============================
 
 The core index of a beat feeds only an assertion in the slice, so
@@ -1022,9 +1044,16 @@ for the 64-word staging macros, so the top synthesized from commit
 stage the BIST bus from the controller into ``u_bank3`` was the worst path
 of build H6 at global route, at -221.5 ps (run r32).
 
-The fill-write bus (685 um on the placed top of run r13) and the L2
-arbiter's request and ready to ``u_bank3`` also exceed their segments at
-1 ps/um from the west end, and have no stage in this revision. A stage on
+The fill-write bus runs 685 um to ``u_bank3`` on the placed top of run
+r13, and its data into ``u_bank3`` failed at 77 endpoints in build H4
+(run r32). It gets one stage for each pair of banks, placed about halfway
+from the staging unit's data registers to the pins of the pair's far bank,
+which leaves about 315 um on either side of the copy for ``u_bank3``. Each
+copy carries the entry, slot and data once and the valid of each of its
+two banks, 139 flops. A copy for each bank would take 274 flops more and
+the top's scan chains past 800 (section 14). The L2 arbiter's request and
+ready to ``u_bank3`` also exceed their segment at 1 ps/um from the west
+end, and have no stage in this revision. A stage on
 ``l2_ready`` would need the arbiter to offer ready one cycle earlier for a
 holding register that is free by then, since the bank takes ``l2_ready``
 and ``l2_valid`` in the same cycle at its port. The check of every segment
