@@ -204,6 +204,7 @@ module weaver_gc
   logic [NUM_CORES-1:0]              bank_req_credit [NUM_BANKS];
   logic [NUM_BANKS-1:0]              slice_slot_credit [NUM_CORES];
   logic [NUM_CORES-1:0]              slice_idle;
+  logic [NUM_CORES-1:0]              staged_idle;
   logic                              accept;
 
   // Response crossbar
@@ -393,6 +394,17 @@ module weaver_gc
       .out_valid (slice_select_valid[c]),
       .out_data  (slice_select_source[c*3 +: 3])
     );
+
+    // The idle flag takes one stage on its way to quiescing at the west end.
+    // It needs no reset, because the slice holds idle low through its own
+    // reset and quiescing reads it only once core_alive has risen.
+    logic idle_q;
+
+    always_ff @(posedge clk) begin
+      idle_q <= slice_idle[c];
+    end
+
+    assign staged_idle[c] = idle_q;
   end
 
   // ==========================================================================
@@ -545,7 +557,7 @@ module weaver_gc
     .bist_done       (bist_done_status),
     .bist_fail       (bist_fail_status),
     .parity_count    (parity_count),
-    .slices_idle     (slice_idle == '1),
+    .slices_idle     (staged_idle == '1),
     .banks_idle      (ctl_idle),
     .staging_empty   (staging_empty),
     .l2_idle         (l2_idle),
