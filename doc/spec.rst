@@ -54,8 +54,9 @@ Response crossbar     top    Response scheduler at the middle of the strip, line
 Transport stages      top    One register stage on each bank's beat bus, on the multicast
                              bus and on the select to each slice, on the request bus
                              and slot credit of every far pair, on the fill-write bus of
-                             each pair of banks, and each way on every bank's BIST
-                             broadcast and results (section 15.2)
+                             each pair of banks, on each slice's idle flag, and each
+                             way on every bank's BIST broadcast and results (section
+                             15.2)
 L2 request arbiter    top    Round robin over the four banks' L2 reads
 BIST controller       top    March sequencer, result registers, AXI4-Lite slave on
                              ``clk_ctrl``
@@ -404,8 +405,8 @@ slot logic into whole rows under one M5 strap's via stack, where the
 detailed route stalled. With the padding kept, the route ended with no
 violation after 14 passes (run r26). The
 margin was left for transport stages, about 1,500 flops of 0.29 um2 for each
-stage on every bus. The stages of section 15.2 hold 1,569 flops, about
-455 um2. The end regions add about 18,000 um2 for the logic that
+stage on every bus. The stages of section 15.2 hold 1,577 flops, about
+457 um2. The end regions add about 18,000 um2 for the logic that
 does not need to sit under a core.
 
 The buses along the strip run on M6, east and west, and reach the bank pins
@@ -683,7 +684,16 @@ so it keeps step 2 waiting as well. A fill in its stage keeps its
 directory entry open and its staging slot taken, so it keeps step 3
 waiting. The last request can be taken one edge after step 1 begins, and
 its slice reads busy from the next edge until the credit is home, which
-restarts the 8 idle cycles that step 2 counts. An
+restarts the 8 idle cycles that step 2 counts. Each slice's idle flag
+passes one transport stage on its way to the quiescing logic, whose
+register takes the busy reading two edges after the slice, at the fourth
+edge after step 1 begins. Step 2 has counted at most 4 idle cycles from
+before the last request by then. A slice cannot turn busy
+again once ``core_req_ready`` is low and its last request has left, so a
+later idle reading is never stale. With 5 or more stages on the idle path,
+such as a registered AND chain along the band, the stale count would reach
+8 and step 2 could end while the last request was still on its way to a
+bank. An
 assertion (``stages_empty_in_hold``) checks that no request stage holds a
 request or a credit while ``ctl_hold`` is high. An earlier rule
 sampled the banks alone, so such a request could meet the collars during a
@@ -843,16 +853,17 @@ Scan is inserted after synthesis. Each partition has 10 chains and the top
 planned in a partition (review finding R12). The 48 chains of the RTL
 before the transport stages held 31,779 flops in run r28, and the banks'
 4 x 6,382 (run r07) left 6,251 of them to the top's 8 chains, up to 782 in
-one. The transport stages of section 15.2 add 1,089 flops to the RTL, and
-the top synthesized from commit ``cf71fc6`` holds 7,328 flops
-(``make synth-top``), 1,077 more, since the 12 that feed only an assertion
-fall away. The BIST stages add 202 flops, of which synthesis keeps 190
-(section 15.2), and the top synthesized from commit ``5fc7b58`` holds 7,518.
-The fill stages add 278, and the top synthesized from commit ``38081b9``
-holds 7,796. 8 chains of 800 hold at most 6,400, so the top has 10 chains,
-about 780 flops each, on ``scan_in[49:40]`` and ``scan_out[49:40]``. That
-leaves about 200 flops for further stages before the top needs an eleventh
-chain and a scan port of its own.
+one. The beat, multicast, select and request stages of section 15.2 add
+1,089 flops to the RTL, and the top synthesized from commit ``cf71fc6``
+holds 7,328 flops (``make synth-top``), 1,077 more, since the 12 that feed
+only an assertion fall away. The BIST stages add 202 flops, of which
+synthesis keeps 190, and the top synthesized from commit ``5fc7b58`` holds
+7,518. The fill stages add 278 and the idle stages 8, and the top
+synthesized from commit ``e3f7240`` holds 7,804. 8 chains of 800 hold at
+most 6,400, so the top has 10 chains, about 780 flops each, on
+``scan_in[49:40]`` and ``scan_out[49:40]``. That leaves about 200 flops for
+further stages before the top needs an eleventh chain and a scan port of
+its own.
 
 Every clock gate is an ``ICGx*`` cell with its
 test enable on ``scan_en``, except the ``clk_ctrl`` gate, whose test enable is
@@ -1030,7 +1041,8 @@ Request stage (valid and credit)      12      2                ``g_slice[c].u_re
 BIST stage of a bank                  4       32               ``g_bist_stage[b].u_bist_stage``
 BIST stage of the staging macros      1       74               ``u_staging_bist_stage``
 Fill stage of a pair of banks         2       139              ``g_fill_stage[p].u_fill_stage``
-Total                                         1,569
+Idle stage of a slice                 8       1                ``g_slice[c].idle_q``
+Total                                         1,577
 ===================================== ======= ================ ==============================
 
 The core index of a beat feeds only an assertion in the slice, so
@@ -1042,7 +1054,9 @@ and synthesis removes its 12 result flops whose address bits are constant
 for the 64-word staging macros, so the top synthesized from commit
 ``5fc7b58`` holds 190 BIST stage flops (``make synth-top``). Without a
 stage the BIST bus from the controller into ``u_bank3`` was the worst path
-of build H6 at global route, at -221.5 ps (run r32).
+of build H6 at global route, at -221.5 ps (run r32). Each slice's idle
+flag into the quiescing logic, -195.0 ps in the same build, takes an idle
+stage placed about halfway from the slice to the west end (section 12).
 
 The fill-write bus runs 685 um to ``u_bank3`` on the placed top of run
 r13, and its data into ``u_bank3`` failed at 77 endpoints in build H4
@@ -1086,8 +1100,8 @@ scheduler's count two edges later, a grant can follow at the third, and
 the beat leaves four edges after the grant (section 3). The multicast hold
 is counted at the ports, where every source has the same one stage, so it
 is the scheduler's own 4 cycles. The quiescing waits count cycles of status
-that passes no stage (section 12), and the minimum reset lengths are those
-of section 11.
+at the quiescing logic, where each slice's idle flag arrives through its
+stage (section 12), and the minimum reset lengths are those of section 11.
 
 15.3 Clock tree and skew
 ------------------------

@@ -239,8 +239,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   branch on M4 and M5 (300 ps late), and threshold swaps there read the
   swapped nets without the route's parasitics.
   The fill-write bus has one stage for each pair of banks since commit
-  `38081b9` (not placed yet), and the L2 arbiter's buses to `u_bank3`
-  exceed a segment at 1 ps/um and have no stage yet (section 15.2). The workload falls to 980 lines per 1,000 cycles at 2 of 20
+  `38081b9` and each slice's idle flag one since `e3f7240`, neither placed
+  yet, and the flow's guides do not yet place the BIST, fill and idle
+  stages along their runs. The L2 arbiter's buses to `u_bank3` exceed a
+  segment at 1 ps/um and have no stage yet (section 15.2). The workload falls to 980 lines per 1,000 cycles at 2 of 20
   starts, the target itself (runs/r29).
 - The top on the RTL of `0ed6753` is routed with no router violation,
   repaired by its scripted ECO, routed again and its clock taps aligned
