@@ -742,8 +742,8 @@ The march runs with the solid background (every bit 0) and then with the
 checkerboard, in which even words hold 0x5...5 and odd words 0xA...A. Bank
 ``b``'s tag ways have indices 8b to 8b + 3 and its data macros 8b + 4 to
 8b + 7, and the staging macros are 32 and 33. The full map is given in the
-Weaver-GC Interface, section 9.2. A bank's results leave on ``bist_fail`` and, for the macro chosen by
-``bist_select``, on ``bist_result``.
+Weaver-GC Interface, section 9.2. A bank's results leave on ``bist_fail``
+and, for the macro chosen by ``bist_select``, on ``bist_result``.
 
 13.1 Broadcast and result stages
 --------------------------------
@@ -809,14 +809,14 @@ bank's cleared done reaches the arrival register at edge 5, since the
 partition forces ``bist_done`` low while the start is in its port register,
 and a staging macro's at edge 6. The controller first judges done on the
 value loaded at edge ``GUARD_CYCLES`` + 1 = 9, three edges after the last
-stale one, and a guard of 5 would still cover it. A guard has no effect on
+cleared done arrives, and a guard of 5 would still cover it. A guard has no effect on
 the march length as long as it is shorter than an element.
 
 ``bist_clear`` takes the same path as the start and clears the fail flags at
 edge 3 after the controller's register. The controller loads the first
-start at edge 10, so every flag is clear before the first read. At the end of the march
-``bist_mode`` falls at the controller, and every collar's muxes return to the
-functional path three edges later. The controller reports the end five edges
+start at edge 10, so every flag is clear before the first read. At the end
+of the march ``bist_mode`` falls at the controller, and every collar's muxes
+return to the functional path three edges later. The controller reports the end five edges
 after ``bist_mode`` falls, quiescing pulses ``ctl_clear`` to the partitions
 at the sixth, and ``core_req_ready`` rises no earlier than the twelfth, so
 no request reaches a macro on the BIST path and every valid bit is clear

@@ -32,7 +32,11 @@ RTL: one stage on every bank's beat bus, on the multicast bus and on the
 select to every slice, and one on the request bus and slot credit of
 every far pair (Weaver-GC Specification, section 15.2). Hit latency
 becomes 11 cycles on near pairs and 12 on far pairs (runs/r29), and the
-top takes 10 scan chains of its own. With the stages, the top's global
+top takes 10 scan chains of its own. Commits `5fc7b58`, `38081b9` and
+`e3f7240` add one stage each way on every bank's BIST buses, one on the
+fill-write bus of each pair of banks and one on each slice's idle flag,
+which lengthens the BIST march from 5,204 to 5,228 cycles; no build has
+placed them yet. With the stages, the top's global
 route now ends at 59 overflow and its detailed route with no violation
 (build H4, runs/r32), but the bus drivers that the placer left away from
 their stages made it miss setup by 431.1 ps at SS before its ECO. The
@@ -53,11 +57,11 @@ the following table. Each figure names the run or commit that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
+| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 979 to 987 over the same 20 starts on `e3f7240`, with the BIST, fill and idle stages, 979 at one of them; 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
 | Hit latency without contention | at most 14 cycles | 11 cycles on the near pairs, 12 on the far pairs (core 0 to bank 3, core 7 to bank 0), with the transport stages; 10 on every pair without them (runs/r10) | bench `+test=latency`, runs/r29 |
 | BIST of all 34 macros | at most 8,000 cycles | 5,228 cycles with the BIST stages (commit `5fc7b58`), 5,204 without them (runs/r10) | bench `+test=bist` |
 | BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles before the BIST stages, tag, data and staging faults named, on the ECO'd top's final netlist of runs/r28 with the final bank netlists (runs/r30); on the routed top's netlist before its ECO (runs/r26) | `make exit-bist`, runs/r26, runs/r30 |
-| Throughput under bank conflicts | reported | 860 to 919 lines per 1,000 cycles over 12 seeds with the transport stages (commit `4ba26ce`), 851 to 908 without them (commit `531a39b`); 871 to 932 at commit 1105639 | bench `+test=random`, runs/r29 |
+| Throughput under bank conflicts | reported | 856 to 911 lines per 1,000 cycles over 12 seeds on `e3f7240`; 860 to 919 over 12 seeds with the transport stages (commit `4ba26ce`), 851 to 908 without them (commit `531a39b`); 871 to 932 at commit 1105639 | bench `+test=random`, runs/r29 |
 | Bank setup at SS, routed, extracted | met in every mode | +2.5 ps in `func` and `bist`, +5.7 ns in `shift` | `signoff run`, runs/r08, runs/r16 |
 | Bank hold, routed, extracted | met in every mode | +1.4 ps at FF, +7.7 ps at SS and TT | `signoff run`, runs/r08, runs/r16 |
 | Bank routing and DRC | no marker | 0 router markers, 0 DRC markers judged | `signoff run`, runs/r08 |
@@ -76,9 +80,9 @@ the following table. Each figure names the run or commit that produced it.
 | SLVT share per level | at most 25% | bank 0.4%; top 9.5% of its cells (4,147 of 43,475) after its ECO, whose sessions swapped 2,099 cells in setup repair and 1,711 after its route (runs/r28) | `make signoff-targets`, runs/r08, runs/r28 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
-| Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of up to 782; shift simulation passes through all 48 chains (31,779 flops) on the ECO'd top (runs/r28); with the transport stages the top has 10 chains of 732 or 733 (runs/r31, placed only) | `make signoff-scan`, runs/r28, runs/r31 |
+| Scan chains | at most 800 flops | bank 10 of 638 or 639, top 8 of up to 782; shift simulation passes through all 48 chains (31,779 flops) on the ECO'd top (runs/r28); with the transport stages the top has 10 chains of 732 or 733 (runs/r31, placed only), and with the BIST, fill and idle stages its 7,804 synthesized flops (`e3f7240`) make about 780 a chain | `make signoff-scan`, runs/r28, runs/r31 |
 | Clock skew | at most 80 ps between registers at SS across both levels | 148.6 ps flat on the ECO'd top with its taps aligned (insertion 816.0 to 964.6 ps at SS, runs/r30); 243.2 ps before (insertion 780.4 to 1,023.6 ps, banks 2 and 3 about 120 ps later than banks 0 and 1), banks alone 73.9 ps; build E before its ECO 199.6 ps (runs/r26); 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r28, runs/r30 |
-| Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) on the first pass (runs/r08), 24,509 synthesized and 43,475 after its ECO on `0ed6753` (runs/r28); 26,868 synthesized with the transport stages on `cf71fc6` (runs/r29) | runs/r08, runs/r28, runs/r29 |
+| Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) on the first pass (runs/r08), 24,509 synthesized and 43,475 after its ECO on `0ed6753` (runs/r28); 26,868 synthesized with the transport stages on `cf71fc6` (runs/r29), 27,621 with the BIST, fill and idle stages on `e3f7240` (`make synth-top`) | runs/r08, runs/r28, runs/r29 |
 | Line and branch coverage | at least 90% | lines 99.8%, branches 99.4% with the transport stages (99.7% and 99.4% on `0ed6753`); the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `4ba26ce`, runs/r29 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top after its ECO 1.24% in `func` at 265.3 mW (runs/r28); build E before its ECO 0.93% and 0.87% in `bist` at 240.9 mW (runs/r26); SRAM power an estimate | `signoff run`, runs/r26, runs/r28 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` at `6f569d8` (runs/r31), at `bea924a` before the transport stages (runs/r26); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, `signoff/pending` |
@@ -242,8 +246,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   `38081b9` and each slice's idle flag one since `e3f7240`, neither placed
   yet, and the flow's guides do not yet place the BIST, fill and idle
   stages along their runs. The L2 arbiter's buses to `u_bank3` exceed a
-  segment at 1 ps/um and have no stage yet (section 15.2). The workload falls to 980 lines per 1,000 cycles at 2 of 20
-  starts, the target itself (runs/r29).
+  segment at 1 ps/um and have no stage yet (section 15.2). The workload
+  falls to 980 lines per 1,000 cycles at 2 of 20 starts, the target itself
+  (runs/r29), and on `e3f7240` to 979 at one of the same starts (seed
+  18), below it. The BIST stages alone, which change no functional path,
+  gave 978 at seed 5, so the start state moves the figure by that much.
 - The top on the RTL of `0ed6753` is routed with no router violation,
   repaired by its scripted ECO, routed again and its clock taps aligned
   again (runs/r28, runs/r30). It misses setup by 231.5 ps at SS (198
