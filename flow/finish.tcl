@@ -8,6 +8,46 @@ read_checkpoint 5_3_eco
 
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Violations left by the ECO's route
+# ----------------------------------------------------------------------------
+
+# A level that ends the ECO's route after route_end_iteration passes can be
+# left with a few markers. Each signal net named in one loses its wires and
+# is routed again inside its guides, which the router does without
+# touching the other nets. The ECO's route of build H6 left one net
+# shorted to a VDD strap on M7 after 30 passes (run r33).
+set block [ord::get_db_block]
+if {[info exists route_end_iteration] && [file exists $build/5_3_eco_drc.rpt]
+    && [file size $build/5_3_eco_drc.rpt]} {
+    set channel [open $build/5_3_eco_drc.rpt]
+    set markers [read $channel]
+    close $channel
+    set rerouted {}
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $markers] {
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name] || $name in $rerouted} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend rerouted $name
+        }
+    }
+    if {![llength $rerouted]} {
+        error "the ECO's route left markers on no signal net in $build/5_3_eco_drc.rpt"
+    }
+    puts "Routing again: [join $rerouted {, }]"
+    detailed_route -output_drc $build/6_final_drc.rpt -verbose 1
+    if {[file size $build/6_final_drc.rpt]} {
+        error "the router left violations in $build/6_final_drc.rpt"
+    }
+    foreach name $rerouted {
+        if {[[$block findNet $name] getWire] eq "NULL"} {
+            error "net $name is not routed"
+        }
+    }
+}
+
 write_checkpoint 6_final
 write_def $build/6_final.def
 
