@@ -186,16 +186,21 @@ if {[info exists slice_guide]} {
     }
 }
 
-foreach {patterns box depth} $unit_guides {
-    set seeds {}
-    foreach inst [$block getInsts] {
+proc insts_matching {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
-                lappend seeds $inst
+                lappend found $inst
                 break
             }
         }
     }
+    return $found
+}
+
+foreach {patterns box depth} $unit_guides {
+    set seeds [insts_matching $patterns]
     if {[llength $seeds] == 0} {
         error "unit guide $patterns matches no instance"
     }
@@ -327,6 +332,25 @@ if {[info exists port_register_groups]} {
     puts "Port registers: moved $moved cells to their pins"
 }
 
+# A port register fed through logic from input ports keeps that logic with
+# it. Core 5's ready register stood at its pin, and the cone from the
+# request's address pins to it, 9 gates deep, at the east end of the
+# slice's guide 95 um away, so that the path ran out and back and missed
+# setup by 97.6 ps after the ECO's setup repair (run r33).
+if {[info exists port_cone_registers]} {
+    set seeds [insts_matching $port_cone_registers]
+    set moved 0
+    foreach register $seeds {
+        lassign [$register getLocation] x y
+        foreach inst [fan_in_cone [list $register] $port_cone_depth] {
+            if {$inst eq $register} continue
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "Port cones: moved $moved cells to [llength $seeds] port registers"
+}
+
 # ----------------------------------------------------------------------------
 # Bus chains
 # ----------------------------------------------------------------------------
@@ -447,6 +471,30 @@ if {[info exists bus_chain_span]} {
         incr followed
     }
     puts "Bus chains: $followed drivers moved to their registers or pins, $unbuffered buffers before them removed"
+
+    # A transport stage's output inverters and buffers go to their
+    # register on every net, not only on the chained buses. The placer had
+    # left them up to 135 um from the stage, some on the far side from the
+    # loads, and a request stage's 1x register then drove 56 fF at 718 ps
+    # (run r33).
+    if {[info exists stage_driver_patterns]} {
+        set stage_drivers 0
+        foreach inst [insts_matching $stage_driver_patterns] {
+            if {![[$inst getMaster] isSequential]} continue
+            lassign [$inst getLocation] x y
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach iterm [[$output getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} continue
+                    $load setLocation $x $y
+                    incr stage_drivers
+                }
+            }
+        }
+        puts "Bus chains: $stage_drivers stage drivers moved to their registers"
+    }
 
     # A level with bus_chain_spread sets each bus's buffers back towards
     # the previous group by a step of its own, up to that share of the

@@ -96,6 +96,10 @@ set setup_margin    0.0
 set port_register_groups {core_* l2_* csr_* ctrl_phase}
 set port_register_reach  2.0
 set port_register_limit  2
+# Port registers whose fan-in cone from the ports goes with them, and its
+# depth in gates
+set port_cone_registers {g_slice*.u_slice.core_req_ready*}
+set port_cone_depth     12
 
 # The buses run east on M6 and north on M7, so placement and repair time
 # them on those layers and space their repeaters for them. The kit's
@@ -198,6 +202,11 @@ set bus_chain_buffer BUFx12f_ASAP7_75t_L
 # group by one of 16 steps up to this share of the gap, so that the
 # buffers of many buses spread along the strip (runs/r24).
 set bus_chain_spread 0.9
+# Transport stage registers whose output inverters and buffers stand with
+# them
+set stage_driver_patterns {
+    g_beat_stage* u_mcast_stage* g_slice*.u_request_stage* g_slice*.u_select_stage*
+}
 
 # ----------------------------------------------------------------------------
 # Scan
