@@ -128,6 +128,14 @@ set signal_wire_layers {M6 M7}
 # pins and the middle, and the global route overflowed there (run r31).
 # The scheduler's and the multicast stage's boxes are wide enough to keep
 # them under half full, since the route overflowed over narrower ones.
+# The fill-write stage of banks 2 and 3 stands 350 um from the staging
+# buffer and 310 um from u_bank3's fill pins, and that of banks 0 and 1
+# between their pins. Each BIST stage stands halfway between the BIST
+# controller and its bank's BIST pins, and each slice's idle stage halfway
+# between the slice and u_quiesce. Left to the placer, BIST stage 3's 32
+# flops spread from 297 to 748 um, the second fill stage's from 161 to
+# 518 um, and the idle stages of slices 4 to 7 stood 400 um from
+# u_quiesce (run r33).
 set unit_guides {
     {u_l2_arb.*}  {58.0 100.0 83.0 133.0}  12
     {u_staging.mcast_line* u_staging.fill_line* u_staging.mcast_data*
@@ -157,6 +165,9 @@ set guide_spread 1
 set stage_guides {
     {g_beat_stage\\\[INDEX\\\].u_beat_stage.*}  28.0  {156.0 326.0 496.0 666.0}
     {g_slice\\\[INDEX\\\].u_request_stage.*}    10.0  {385.0 431.0 475.0 518.0 260.0 303.0 346.0 389.0}
+    {g_fill_stage\\\[INDEX\\\].u_fill_stage.*}  28.0  {270.0 400.0}
+    {g_bist_stage\\\[INDEX\\\].u_bist_stage.*}  8.0   {259.0 344.0 429.0 514.0}
+    {g_slice\\\[INDEX\\\].idle_q*}              4.0   {139.0 191.0 248.0 301.0 355.0 409.0 460.0 508.0}
 }
 foreach {template width places} $stage_guides {
     set index 0
