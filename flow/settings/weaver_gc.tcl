@@ -165,7 +165,6 @@ set guide_spread 1
 set stage_guides {
     {g_beat_stage\\\[INDEX\\\].u_beat_stage.*}  28.0  {156.0 326.0 496.0 666.0}
     {g_slice\\\[INDEX\\\].u_request_stage.*}    10.0  {385.0 431.0 475.0 518.0 260.0 303.0 346.0 389.0}
-    {g_fill_stage\\\[INDEX\\\].u_fill_stage.*}  28.0  {270.0 400.0}
     {g_bist_stage\\\[INDEX\\\].u_bist_stage.*}  8.0   {259.0 344.0 429.0 514.0}
     {g_slice\\\[INDEX\\\].idle_q*}              4.0   {139.0 191.0 248.0 301.0 355.0 409.0 460.0 508.0}
 }
