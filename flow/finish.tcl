@@ -13,31 +13,64 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # A level that ends the ECO's route after route_end_iteration passes can be
-# left with a few markers. Each signal net named in one loses its wires and
-# is routed again inside its guides, which the router does without
-# touching the other nets. The ECO's route of build H6 left one net
-# shorted to a VDD strap on M7 after 30 passes (run r33).
+# left with a few markers. Each signal net named in one loses its wires,
+# its guides are widened by 2 um and joined by guides 2 um round the marker
+# on its layer and the routing layers beside it, and the detailed router
+# routes it again without touching the other nets. The ECO's route of
+# build H6 left one net shorted to a VDD via stack on M7 after 30 passes:
+# its guide ran down a single gcell column through the stack. Routed again
+# inside the same guides the short stayed for 18 passes, and with guides
+# round the marker alone a spacing marker to the stack stayed (run r33).
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
 if {[info exists route_end_iteration] && [file exists $build/5_3_eco_drc.rpt]
     && [file size $build/5_3_eco_drc.rpt]} {
     set channel [open $build/5_3_eco_drc.rpt]
     set markers [read $channel]
     close $channel
+    lassign $routing_layers bottom_layer top_layer
+    set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
+    set lowest  [[$tech findLayer M2] getRoutingLevel]
+    set highest [[$tech findLayer $top_layer] getRoutingLevel]
+    set margin [ord::microns_to_dbu 2.0]
     set rerouted {}
-    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $markers] {
+    set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {match sources x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $markers] {
+        set box [odb::Rect [list \
+            [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+            [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]]
+        set level [[$tech findLayer $layer_name] getRoutingLevel]
         foreach source $sources {
-            if {![regexp {^net:(.+)$} $source -> name] || $name in $rerouted} continue
+            if {![regexp {^net:(.+)$} $source -> name]} continue
             set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            lappend rerouted $name
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {$name in $rerouted} continue
+            foreach guide [$net getGuides] {
+                set old [$guide getBox]
+                set wide [odb::Rect [list \
+                    [expr {[$old xMin] - $margin}] [expr {[$old yMin] - $margin}] \
+                    [expr {[$old xMax] + $margin}] [expr {[$old yMax] + $margin}]]]
+                odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $wide 0
+            }
+            foreach routing_level [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+                set layer [$tech findRoutingLayer $routing_level]
+                if {$routing_level >= $lowest && $routing_level <= $highest} {
+                    odb::dbGuide_create $net $layer $layer $box 0
+                }
+            }
+            if {$name ni $rerouted} {
+                lappend rerouted $name
+            }
         }
     }
     if {![llength $rerouted]} {
         error "the ECO's route left markers on no signal net in $build/5_3_eco_drc.rpt"
     }
     puts "Routing again: [join $rerouted {, }]"
-    detailed_route -output_drc $build/6_final_drc.rpt -verbose 1
+    detailed_route -output_drc $build/6_final_drc.rpt -verbose 1 -droute_end_iter 20
     if {[file size $build/6_final_drc.rpt]} {
         error "the router left violations in $build/6_final_drc.rpt"
     }
