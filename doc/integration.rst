@@ -459,27 +459,35 @@ The block is not signed off. The partition passes its sign-off run on the
 current RTL and bench (runs r22 and r26). The top on the RTL of
 ``0ed6753`` was routed with no router violation, repaired by its scripted
 ECO, routed again, its clock taps aligned again and judged (runs r28 and
-r30). The RTL with the transport stages (``80b7c04``) is routed with no
-router violation and not yet repaired (run r32). The misses are given in the
-following table, each with its latest figure and the run that made it.
+r30). The RTL with the transport stages (``80b7c04``) is routed, repaired by
+the scripted ECO, routed again, its clock taps aligned again and judged
+(run r33). The misses are given in the following table, each with its
+latest figure and the run that made it.
 
 ========================== ================================================================ ===========
 Item                       Figure                                                           Run
 ========================== ================================================================ ===========
-Top setup                  -231.5 ps at SS in ``func`` and ``bist`` (198 of 15,049          r30
+Top setup, before stages   -231.5 ps at SS in ``func`` and ``bist`` (198 of 15,049          r30
                            endpoints), led by the staging unit's grant into its macros'
                            address pins. -14.4 ps at FF. Flat across both levels
                            -231.5 ps
-Top hold                   -33.9 ps at FF (231 endpoints), -46.1 ps at SS and in            r30
+Top hold, before stages    -33.9 ps at FF (231 endpoints), -46.1 ps at SS and in            r30
                            ``shift``. Flat -31.7 ps at FF
 Clock skew                 148.6 ps flat across both levels against 80 ps, insertion        r30
                            816.0 to 964.6 ps at SS against the planned 700 ps
 Port registers             Up to 59.3 ps from the mean clock arrival at FF against          r30
                            46.9 ps (209 of 2,489), within it at SS
 Transitions                73 pins over 320 ps at SS, worst 543.6 ps                        r28, r30
-Top with stages, routed    -431.1 ps at SS before its ECO (TNS -110.3 ns), from bus         r32
-                           drivers left up to 476 um from their stage registers; global
-                           route 59 overflow, detailed route no violation
+Top with stages, setup     -233.6 ps at SS in ``func`` and ``bist`` after the ECO (402 of     r33
+                           17,200 endpoints), led by the staging unit's reset registers,
+                           the fill-write bus into ``u_bank3`` and the core request ports
+                           into the slices' ready registers
+Top with stages, hold      -8.6 ps at FF, -79.1 ps at SS, -90.3 ps in ``shift``             r33
+Top with stages, clocks    Port registers up to 79.7 ps from the mean clock arrival at FF,  r33
+                           taps' mean register arrival 1,079.8 ps at SS
+Top with stages, slews     306 pins over 320 ps at SS, worst 629.2 ps                       r33
+Workload                   979 lines per 1,000 cycles at one start, against 980, on the     r33
+                           synthesized top netlist and on the RTL of ``e3f7240``
 DRC, M4.W.3                1,403 markers on the 289 windows checked of the top, all inside  r28, r32
                            the partitions, on the partitions' V4 pads of two rows on the
                            memories' M4 supply pins. The pads are legal over the memory

@@ -1073,6 +1073,12 @@ holding register that is free by then, since the bank takes ``l2_ready``
 and ``l2_valid`` in the same cycle at its port. The check of every segment
 is placed timing at SS (review finding V1).
 
+No placement of these stages has been routed yet. Left to the placer, and
+with boxes along each run, the top's global route overflowed where the
+fill stages' buses enter and leave the band beside the request stages (271
+and 5,213 against 20 without the new stages, run r33), so where the fill
+stages stand is still open.
+
 With the stages the cycle counts on these buses are those of the
 following table, counted at the ports of the slices.
 

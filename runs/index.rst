@@ -130,6 +130,15 @@ r31   weaver_gc    80b7c04      global route,  \-        \-        \-        9,9
 r31   weaver_gc    80b7c04      mutants        \-        \-        \-        \-       \-      \-
 r31   weaver_bank  6f569d8      sign-off with  +2.5      0.0       +1.4 FF   \-       0       4,888 um2
                                 record
+r32   weaver_gc    80b7c04      detailed       -431.1    -110.3    -28.8 FF  59       \-      \-
+                                route,
+                                build H4
+r33   weaver_gc    80b7c04      ECO'd, taps    -233.6    -25.5     -8.6 FF   20       1 short 8,643 um2
+                                aligned,
+                                sign-off,
+                                build H6
+r33   weaver_gc    6d020e4      global route,  -270.4    -37.8     -65.3     271      \-      \-
+                                build H7b
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -167,3 +176,4 @@ r31   weaver_bank  6f569d8      sign-off with  +2.5      0.0       +1.4 FF   \- 
 - r30_clock_alignment.rst: the ECO's clock taps aligned again on the rerouted top by threshold swaps, setup -348.4 to -231.5 ps and hold -65.4 to -33.9 ps on build F's wires, BIST and hand-off on the ECO'd netlist
 - r31_top_stages_placed.rst: the top with transport stages placed under four sets of guides, its global routes not converged (9,966 overflow at best with the beat stages over their banks and wider boxes), the tap alignment crashing on the congested route, mutant 7 caught by a new latency step
 - r32_top_stages_routed.rst: the top with transport stages routed with no violation after guides spread evenly and bus drivers moved to their stages (global route 9,966 to 59 overflow), 431.1 ps short before its ECO from drivers a placer buffer kept away, the taps no longer aligned at global route, the sign-off drc retried
+- r33_top_stages_eco.rst: the top with transport stages routed in 58 minutes, repaired by its ECO to -233.6 ps at SS and -8.6 ps at FF, one short left by the ECO's route routed again by the final stage, judged by sign-off; the RTL with BIST, fill-write and idle stages overflowing its global route under three placements

@@ -35,20 +35,21 @@ becomes 11 cycles on near pairs and 12 on far pairs (runs/r29), and the
 top takes 10 scan chains of its own. Commits `5fc7b58`, `38081b9` and
 `e3f7240` add one stage each way on every bank's BIST buses, one on the
 fill-write bus of each pair of banks and one on each slice's idle flag,
-which lengthens the BIST march from 5,204 to 5,228 cycles; no build has
-placed them yet. With the stages, the top's global
-route now ends at 59 overflow and its detailed route with no violation
-(build H4, runs/r32), but the bus drivers that the placer left away from
-their stages made it miss setup by 431.1 ps at SS before its ECO. The
-flow now removes the placer's buffers in front of those drivers; with
-that, build H5 reaches global route with 49 overflow and -234.8 ps on the
-route's estimate, where the clock trunk's detours round the band's M6
-put 200 ps of skew between the strip's ends. With the trunk along the
-band's south edge, build H6 reaches 20 overflow and -221.5 ps, with those
-registers about 76 ps apart (runs/r32). Neither has been routed in
-detail.
+which lengthens the BIST march from 5,204 to 5,228 cycles. With the first stages, guides that spread their cells evenly and bus drivers
+moved to their stage registers, build H6 reached global route with 20
+overflow (runs/r32), its detailed route ended with no violation in 58
+minutes, and its scripted ECO repaired it, routed it again and aligned its
+clock taps again (runs/r33). It misses setup by 233.6 ps at SS (402
+endpoints, TNS -25.5 ns) and hold by 8.6 ps at FF, about the figures of
+the top before the stages, but the beat stages' paths, 317 failing
+endpoints before the ECO of build H4, are down to 6. The worst paths now
+run from the staging unit's reset registers, on the fill-write bus into
+`u_bank3`, from the core request ports into the slices' ready registers and
+from the `l2_req_ready` port. The RTL with the BIST, fill-write and idle
+stages overflowed its global route (271 to 5,213) under each of the three
+placements tried, and has not been routed in detail.
 
-![Routed top level, M6 and M7](runs/weaver_gc_routed_r28.png)
+![Routed top level, M6 and M7](runs/weaver_gc_routed_r33.png)
 
 ## Targets and results
 
@@ -57,7 +58,7 @@ the following table. Each figure names the run or commit that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 979 to 987 over the same 20 starts on `e3f7240`, with the BIST, fill and idle stages, 979 at one of them; 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
+| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 979 at seed 1 on the synthesized top netlist with the transport stages (sign-off's gatesim, build H6, runs/r33); 979 to 987 over the same 20 starts on `e3f7240`, with the BIST, fill and idle stages, 979 at one of them; 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
 | Hit latency without contention | at most 14 cycles | 11 cycles on the near pairs, 12 on the far pairs (core 0 to bank 3, core 7 to bank 0), with the transport stages; 10 on every pair without them (runs/r10) | bench `+test=latency`, runs/r29 |
 | BIST of all 34 macros | at most 8,000 cycles | 5,228 cycles with the BIST stages (commit `5fc7b58`), 5,204 without them (runs/r10) | bench `+test=bist` |
 | BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles before the BIST stages, tag, data and staging faults named, on the ECO'd top's final netlist of runs/r28 with the final bank netlists (runs/r30); on the routed top's netlist before its ECO (runs/r26) | `make exit-bist`, runs/r26, runs/r30 |
@@ -70,13 +71,13 @@ the following table. Each figure names the run or commit that produced it.
 | Top hold, routed, extracted (first pass) | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -82.7 ps flat at FF | `signoff run`, runs/r08 |
 | Top routing and DRC (first pass) | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
 | Die | 5:1 strip, at most 142,000 um2 | 842.4 x 168.48 um (5.0:1), 141,928 um2, placed | runs/r13, runs/r16 |
-| Top setup at SS, revised RTL and strip, routed | met in every mode | -231.5 ps in `func` and `bist` with the clock taps aligned after the ECO's route (198 of 15,049 endpoints, TNS -9.6 ns), -14.4 ps at FF, on `0ed6753` (runs/r30); -348.4 ps before that alignment (434 endpoints, TNS -19.5 ns); -231.5 ps flat across both levels with the taps aligned (runs/r30); -348.4 ps flat across both levels; build E on `52e65ec` before its ECO -357.1 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
-| Top global route | reported | with the transport stages 20 overflow, 2.05 million um, on `69aa8ce` (build H6, runs/r32); 59 on `d483a32` (build H2), against 9,966 on `9bf47d0` (runs/r31); 3 overflow on `0ed6753` and on `52e65ec` with the band padded at every legalization (runs/r26), 8 in the ECO's route (runs/r28); 17 at commit `33c24f1` (runs/r24) | runs/r26, runs/r28 |
-| Top detailed route | no violation | with the transport stages 0 violations after 10 passes, 1 hour 48 minutes at 14 threads (build H4, runs/r32); 0 violations after 13 passes, 1 hour 26 minutes at 12 threads, on `0ed6753`, and 0 after 10 passes in the ECO's route (2 hours 13 minutes with its global route); 30 after 21 passes, stalled, at commit `a00712d` (runs/r24) | runs/r28 |
-| Top hold, revised RTL and strip, routed | met in every mode | -33.9 ps at FF with the taps aligned (231 endpoints), -46.1 ps at SS and in `shift` (13 endpoints in `shift`) (runs/r30); -65.4 ps at FF before (448 endpoints, TNS -12.5 ns); -65.4 ps flat at FF in `func`, `bist` and `shift`; build E before its ECO -83.7 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
-| Top transitions, revised, routed | at most 320 ps | 73 pins over at SS after the ECO, worst 543.6 ps; build E before its ECO 1,689 pins (runs/r26) | `signoff run`, runs/r28 |
-| Top port registers, revised, routed | within 46.9 ps of the mean clock arrival | 59.3 ps at FF (209 of 2,489 over), met at SS, with the taps aligned (runs/r30); up to 104.4 ps at SS (1,012 over) before, every clock pin within its slew limit; build E before its ECO 55.3 ps (runs/r26) | `signoff run`, runs/r28 |
-| Top routing, layout and DRC, revised | no marker | router 0; `routing`, `lvs`, `equiv`, `grid` pass after the ECO; drc fails M4.W.3 alone, 1,403 markers inside the partitions (the `tool:` row, runs/r28), 0 with the memories' pins drawn on build E (runs/r26) | `signoff run`, `make signoff-drc-memories`, runs/r26, runs/r28 |
+| Top setup at SS, revised RTL and strip, routed | met in every mode | -233.6 ps in `func` and `bist` with the transport stages after the ECO and its tap alignment (402 of 17,200 endpoints, TNS -25.5 ns), -40.7 ps at TT, on `80b7c04` (build H6, runs/r33); -231.5 ps in `func` and `bist` with the clock taps aligned after the ECO's route (198 of 15,049 endpoints, TNS -9.6 ns), -14.4 ps at FF, on `0ed6753` (runs/r30); -348.4 ps before that alignment (434 endpoints, TNS -19.5 ns); -231.5 ps flat across both levels with the taps aligned (runs/r30); -348.4 ps flat across both levels; build E on `52e65ec` before its ECO -357.1 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
+| Top global route | reported | with the BIST, fill-write and idle stages 271, 5,213 and 345 overflow under three placements (builds H7b to H7d, runs/r33); with the transport stages 20 overflow, 2.05 million um, on `69aa8ce` (build H6, runs/r32); 59 on `d483a32` (build H2), against 9,966 on `9bf47d0` (runs/r31); 3 overflow on `0ed6753` and on `52e65ec` with the band padded at every legalization (runs/r26), 8 in the ECO's route (runs/r28); 17 at commit `33c24f1` (runs/r24) | runs/r26, runs/r28 |
+| Top detailed route | no violation | with the transport stages 0 violations after 10 passes in 58 minutes at 14 threads (build H6, runs/r33), and one short left after the 30 passes of the ECO's route, routed again by the final stage (runs/r33); with the transport stages 0 violations after 10 passes, 1 hour 48 minutes at 14 threads (build H4, runs/r32); 0 violations after 13 passes, 1 hour 26 minutes at 12 threads, on `0ed6753`, and 0 after 10 passes in the ECO's route (2 hours 13 minutes with its global route); 30 after 21 passes, stalled, at commit `a00712d` (runs/r24) | runs/r28 |
+| Top hold, revised RTL and strip, routed | met in every mode | -8.6 ps at FF, -79.1 ps at SS and -90.3 ps in `shift` with the transport stages (build H6, runs/r33); -33.9 ps at FF with the taps aligned (231 endpoints), -46.1 ps at SS and in `shift` (13 endpoints in `shift`) (runs/r30); -65.4 ps at FF before (448 endpoints, TNS -12.5 ns); -65.4 ps flat at FF in `func`, `bist` and `shift`; build E before its ECO -83.7 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
+| Top transitions, revised, routed | at most 320 ps | 306 pins over at SS with the transport stages after the ECO, worst 629.2 ps (build H6, runs/r33); 73 pins over at SS after the ECO, worst 543.6 ps; build E before its ECO 1,689 pins (runs/r26) | `signoff run`, runs/r28 |
+| Top port registers, revised, routed | within 46.9 ps of the mean clock arrival | 79.7 ps at FF and 57.4 ps at TT with the transport stages (273 and 187 of 2,489 over), met at SS (build H6, runs/r33); 59.3 ps at FF (209 of 2,489 over), met at SS, with the taps aligned (runs/r30); up to 104.4 ps at SS (1,012 over) before, every clock pin within its slew limit; build E before its ECO 55.3 ps (runs/r26) | `signoff run`, runs/r28 |
+| Top routing, layout and DRC, revised | no marker | with the transport stages (build H6) one short of a signal net to a VDD via stack on M7 left by the ECO's route, which fails `routing` and `lvs`, while `equiv`, `grid` and `parasitics` pass (runs/r33); router 0; `routing`, `lvs`, `equiv`, `grid` pass after the ECO; drc fails M4.W.3 alone, 1,403 markers inside the partitions (the `tool:` row, runs/r28), 0 with the memories' pins drawn on build E (runs/r26) | `signoff run`, `make signoff-drc-memories`, runs/r26, runs/r28 |
 | SLVT share per level | at most 25% | bank 0.4%; top 9.5% of its cells (4,147 of 43,475) after its ECO, whose sessions swapped 2,099 cells in setup repair and 1,711 after its route (runs/r28) | `make signoff-targets`, runs/r08, runs/r28 |
 | Partition utilization | 53% | 52.9% routed | runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
@@ -84,8 +85,8 @@ the following table. Each figure names the run or commit that produced it.
 | Clock skew | at most 80 ps between registers at SS across both levels | 148.6 ps flat on the ECO'd top with its taps aligned (insertion 816.0 to 964.6 ps at SS, runs/r30); 243.2 ps before (insertion 780.4 to 1,023.6 ps, banks 2 and 3 about 120 ps later than banks 0 and 1), banks alone 73.9 ps; build E before its ECO 199.6 ps (runs/r26); 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r28, runs/r30 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) on the first pass (runs/r08), 24,509 synthesized and 43,475 after its ECO on `0ed6753` (runs/r28); 26,868 synthesized with the transport stages on `cf71fc6` (runs/r29), 27,621 with the BIST, fill and idle stages on `e3f7240` (`make synth-top`) | runs/r08, runs/r28, runs/r29 |
 | Line and branch coverage | at least 90% | lines 99.8%, branches 99.4% with the transport stages (99.7% and 99.4% on `0ed6753`); the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `4ba26ce`, runs/r29 |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top after its ECO 1.24% in `func` at 265.3 mW (runs/r28); build E before its ECO 0.93% and 0.87% in `bist` at 240.9 mW (runs/r26); SRAM power an estimate | `signoff run`, runs/r26, runs/r28 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` at `6f569d8` (runs/r31), at `bea924a` before the transport stages (runs/r26); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, `signoff/pending` |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top with the transport stages after its ECO 1.11% on VDD and 1.14% on VSS at 270.1 mW (build H6, runs/r33); top after its ECO 1.24% in `func` at 265.3 mW (runs/r28); build E before its ECO 0.93% and 0.87% in `bist` at 240.9 mW (runs/r26); SRAM power an estimate | `signoff run`, runs/r26, runs/r28 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` at `6f569d8` (runs/r31), at `bea924a` before the transport stages (runs/r26); top with the transport stages after its ECO (build H6): SIGNOFF FAIL without drc, mutants and record, 21 checks passed, `gatesim` failing on the workload (979), `routing` and `lvs` on the one short, slack, clocks and electrical open (runs/r33); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -221,36 +222,40 @@ naming every planted fault (runs/r30).
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The top with the transport stages (RTL of `80b7c04`) is routed but not
-  repaired (runs/r32). Guides that spread their cells evenly and bus
-  drivers moved to their stage registers took its global route from 9,966
-  to 59 overflow, and its detailed route ended with no violation (build
-  H4). Before its ECO it missed setup by 431.1 ps at SS (TNS -110.3 ns):
-  where a placer buffer stood between a stage register and its bus
-  driver, the driver had stayed up to 476 um away, and the bus ran out and
-  back. The ECO was stopped before its route, since commit `3325718`
-  changes the placement. With that fix build H5 reaches global route with
-  49 overflow and -234.8 ps (TNS -26.6 ns) on the route's estimate: the
-  clock trunk and branches take 64 to 222 um of M7 detours a segment round
-  the band's M6, which puts 201.5 ps between region 1's and region 7's
-  registers, and the stage flops and bus inverters drive their buses with
-  460 to 603 ps transitions until the ECO. With the trunk along the band's
-  south edge (build H6) the route ends at 20 overflow and -221.5 ps, those
-  registers about 76 ps apart, led by the BIST bus into `u_bank3`, which
-  had no stage and has one each way since commit `5fc7b58` (not placed
-  yet). The taps are no longer aligned
-  at global route: delay buffers there had the router take the west clock
-  branch on M4 and M5 (300 ps late), and threshold swaps there read the
-  swapped nets without the route's parasitics.
-  The fill-write bus has one stage for each pair of banks since commit
-  `38081b9` and each slice's idle flag one since `e3f7240`, neither placed
-  yet, and the flow's guides do not yet place the BIST, fill and idle
-  stages along their runs. The L2 arbiter's buses to `u_bank3` exceed a
-  segment at 1 ps/um and have no stage yet (section 15.2). The workload
-  falls to 980 lines per 1,000 cycles at 2 of 20 starts, the target itself
-  (runs/r29), and on `e3f7240` to 979 at one of the same starts (seed
-  18), below it. The BIST stages alone, which change no functional path,
-  gave 978 at seed 5, so the start state moves the figure by that much.
+- The top with the transport stages (RTL of `80b7c04`, build H6) is
+  routed, repaired by its scripted ECO, routed again and its taps aligned
+  again (runs/r33). Guides that spread their cells evenly and bus drivers
+  moved to their stage registers took its global route from 9,966 to 20
+  overflow (runs/r32), and its detailed route ended with no violation. Its
+  setup repair reached -111.0 ps on the first route's parasitics, the
+  ECO's route of every net took that back to -275.0 ps, and the tap
+  alignment and threshold swaps left -233.6 ps at SS (402 endpoints) with
+  hold -8.6 ps at FF, -79.1 ps at SS and -90.3 ps in `shift`, 306 pins
+  over the transition limit and port registers up to 79.7 ps from the mean
+  clock arrival at FF. The taps' mean register arrival is 1,079.8 ps at SS
+  against the plan's 700 ps. The failing groups are the core request
+  ports into the slices' ready registers (69 endpoints), the fill-write bus
+  into `u_bank3` (71), an unnamed staging register into the multicast tags
+  (54), the staging unit's arrival mask into its multicast queue (45) and
+  the `l2_req_ready` port into the L2 arbiter (37). The ECO's route left
+  one short to a VDD via stack after its 30 passes. Routed again inside
+  its old guides, and with guides round the marker alone, the net kept a
+  marker; the final stage now widens its guides (commit `2052667`), which
+  had not finished on build H6 when this was written.
+  Sign-off's gatesim fails on the workload over the synthesized netlist,
+  979 lines per 1,000 cycles at seed 1 against 980.
+- The BIST buses have one stage each way since commit `5fc7b58`, the
+  fill-write bus one for each pair of banks since `38081b9` and each
+  slice's idle flag one since `e3f7240`. Placed three ways, without guides
+  and with boxes along their runs, the top overflowed its global route
+  (271, 5,213 and 345 against build H6's 20), most where the fill-write
+  stages' buses cross the band, and none was routed (runs/r33). The L2
+  arbiter's buses to `u_bank3` exceed a segment at 1 ps/um and have no
+  stage yet (section 15.2). The workload falls to 980 lines per 1,000
+  cycles at 2 of 20 starts, the target itself (runs/r29), and on
+  `e3f7240` to 979 at one of the same starts (seed 18), below it. The BIST
+  stages alone, which change no functional path, gave 978 at seed 5, so
+  the start state moves the figure by that much.
 - The top on the RTL of `0ed6753` is routed with no router violation,
   repaired by its scripted ECO, routed again and its clock taps aligned
   again (runs/r28, runs/r30). It misses setup by 231.5 ps at SS (198
@@ -267,8 +272,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   that keeps the untouched nets' wires was no faster in its first pass
   (runs/r28).
 - Top timing, clocks and transitions stand in `signoff/pending` with the
-  figures of runs/r30, flat timing -231.5 ps and -31.7 ps and flat skew
-  148.6 ps among them.
+  figures of runs/r33, flat timing -233.6 ps and -108.1 ps and flat skew
+  207.7 ps among them.
 - M4.W.3 inside the partitions: the top's sign-off drc check draws no pins
   for the memories inside a partition, so the bank's vias onto their M4
   supply pins read as width errors there (runs/r11). This is a limit of the
