@@ -143,10 +143,17 @@ marker or an unrouted net is left. Each of these runs takes about 25
 minutes at 12 threads, most of it in the router's first two passes over
 the whole die.
 
-The run of commit ``2052667`` on build H6 had not finished when this
-record was written, so the sign-off figures of section 4 and the checks of
-section 6 are those of the final stage before any net was routed again,
-with the short in place.
+Its first run on build H6 was stopped by the machine's memory limit
+(the kernel ended the router at 25.6 GB while the flat timing check of
+section 6 ran beside it). Run again alone at 14 threads, it passed the
+router's passes with 9, 2, 2, 2 and then 1 marker, and after 20 passes
+left the same spacing marker between the net and the VDD via stack
+(``168.9920, 130.3330 - 169.0460, 130.3870`` on M7), so the stage failed,
+as it is written to. With the wider guides the router still takes the
+track next to the stack's pad on M7. The sign-off figures of section 4 and
+the checks of section 6 are therefore those of the final stage before any
+net was routed again, with the short in place, and ``make final-top``
+with this flow stops at that marker on build H6.
 
 6 Own checks
 ============
@@ -241,6 +248,10 @@ reduced to 1,000 pixels and 16 colours with ImageMagick's ``convert``.
 10 Next
 =======
 
+- The marker at the VDD via stack on M7: a move of the net's driver, a
+  keep-out round the stack's pad on M7, or a policy that leaves the one
+  marker for sign-off's routing check as the ECO's route does.
+
 - Clock insertion: the taps' mean register arrival is 1,079.8 ps at SS
   against the 700 ps of the plan, and the full route of the ECO moves the
   taps by up to 250 ps from where the tree stage aligned them.
@@ -253,8 +264,8 @@ reduced to 1,000 pixels and 16 colours with ImageMagick's ``convert``.
 11 Not run
 ==========
 
-The final stage of commit ``2052667`` had not finished on build H6, and
-sign-off was not run again after it.
+Sign-off was not run again after the final stage's reroutes, since none
+of them left the net without a marker.
 
 Sign-off's drc, mutants and record checks were not run on build H6, and
 ``make exit-bist`` and ``make handoff`` were not run on it. Builds H7a to

@@ -240,8 +240,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the `l2_req_ready` port into the L2 arbiter (37). The ECO's route left
   one short to a VDD via stack after its 30 passes. Routed again inside
   its old guides, and with guides round the marker alone, the net kept a
-  marker; the final stage now widens its guides (commit `2052667`), which
-  had not finished on build H6 when this was written.
+  marker, and with its guides widened by 2 um (commit `2052667`) a
+  spacing marker to the same stack stayed after 20 passes, so the final
+  stage stops there on build H6.
   Sign-off's gatesim fails on the workload over the synthesized netlist,
   979 lines per 1,000 cycles at seed 1 against 980.
 - The BIST buses have one stage each way since commit `5fc7b58`, the
