@@ -224,6 +224,8 @@ module weaver_bank
   logic [SET_W-1:0]         state_set;
   logic [WAYS-1:0]          state_valid;
   logic [2:0]               state_lru;
+  logic [WAYS-1:0]          t_state_valid;
+  logic [2:0]               t_state_lru;
 
   logic [TAG_WORD_W-1:0]    tag_rdata [WAYS];
   logic [BEAT_W-1:0]        data_rdata [BEATS];
@@ -252,7 +254,6 @@ module weaver_bank
   logic [QD-1:0]            t_entry_q;
   logic [DIR_W-1:0]         t_dir_q;
   logic [SLOT_W-1:0]        t_slot_q;
-  logic [WAYS-1:0]          t_victim_q;
   logic [WAYS-1:0]          t_state_valid_q;
   logic [2:0]               t_state_lru_q;
   logic                     t_forward_q;
@@ -293,8 +294,8 @@ module weaver_bank
   assign c_close       = c_valid_q && c_fill_q;
   assign c_close_entry = c_dir_q;
 
-  // A fill header takes stage A ahead of every request, so no request is
-  // granted in the cycle after it lands.
+  // A fill header takes stage A ahead of every request, and the fill writes
+  // its tag at T, so no request is granted while the fill lands or sits at A.
   weaver_bank_slots u_slots (
     .clk              (clk),
     .rst_n            (reset_n),
@@ -302,7 +303,7 @@ module weaver_bank
     .req_addr         (req_addr),
     .req_tag          (req_tag),
     .req_credit       (req_credit),
-    .block            (fill_valid_q || bist_mode_q),
+    .block            (fill_valid_q || a_fill_q || bist_mode_q),
     .queue_many_free  (queue_many_free),
     .queue_one_free   (queue_one_free),
     .queue_core_holds (queue_core_holds),
@@ -347,25 +348,18 @@ module weaver_bank
     a_fill_lru_q   <= fill_read_lru;
   end
 
-  // The fill reads its set's state one cycle early, in the arbitration
-  // cycle, so its victim is ready in time for the tag write at T. The op in
-  // T during the fill's stage A is not seen, which can only cost a
-  // replacement choice, never a second copy of a line.
+  // The fill reads its set's state in the arbitration cycle and forwards
+  // the op at C here. The op at T is forwarded at the fill's own stage T,
+  // where the victim is chosen.
   logic [SET_W-1:0]       a_set;
-  logic [LTAG_W-1:0]      a_line_tag;
   logic                   a_forward;
   logic [WAYS-1:0]        a_fill_valid;
   logic [2:0]             a_fill_lru;
-  logic [WAYS-1:0]        a_victim;
-  logic [TAG_WORD_W-1:0]  a_tag_word;
 
   assign a_set        = a_addr_q[SET_W-1:0];
-  assign a_line_tag   = a_addr_q[BANK_ADDR_W-1:SET_W];
   assign a_forward    = state_write && state_set == a_set;
   assign a_fill_valid = a_forward ? state_valid : a_fill_valid_q;
   assign a_fill_lru   = a_forward ? state_lru : a_fill_lru_q;
-  assign a_victim     = victim_of(a_fill_valid, a_fill_lru);
-  assign a_tag_word   = {^a_line_tag[LTAG_W-1:13], ^a_line_tag[12:0], a_line_tag};
 
   // ==========================================================================
   // Tag ways
@@ -377,19 +371,32 @@ module weaver_bank
   logic [2:0]      tag_bist_element [WAYS];
   logic [7:0]      tag_bist_addr    [WAYS];
 
-  logic [WAYS-1:0] tag_ce;
-  logic [WAYS-1:0] tag_we;
+  // A request reads every way at A. A fill writes its victim way at T,
+  // where the hit of the request one cycle ahead of it is known from its
+  // stage C registers, and stage A is then empty.
+  logic                   tag_fill_write;
+  logic [WAYS-1:0]        t_victim;
+  logic [LTAG_W-1:0]      fill_line_tag;
+  logic [TAG_WORD_W-1:0]  tag_word;
+  logic [SET_W-1:0]       tag_set;
+  logic [WAYS-1:0]        tag_ce;
+  logic [WAYS-1:0]        tag_we;
 
-  assign tag_ce = a_valid_q ? (a_fill_q ? a_victim : '1) : '0;
-  assign tag_we = (a_valid_q && a_fill_q) ? a_victim : '0;
+  assign tag_fill_write = t_valid_q && t_fill_q;
+  assign t_victim       = victim_of(t_state_valid, t_state_lru);
+  assign fill_line_tag  = t_addr_q[BANK_ADDR_W-1:SET_W];
+  assign tag_word       = {^fill_line_tag[LTAG_W-1:13], ^fill_line_tag[12:0], fill_line_tag};
+  assign tag_set        = tag_fill_write ? t_addr_q[SET_W-1:0] : a_set;
+  assign tag_ce         = tag_fill_write ? t_victim : {WAYS{a_valid_q && !a_fill_q}};
+  assign tag_we         = tag_fill_write ? t_victim : '0;
 
   weaver_sram_tag u_tag0 (
     .clk                  (clk),
     .rst_n                (reset_n),
     .ce                   (tag_ce[0]),
     .we                   (tag_we[0]),
-    .addr                 (a_set),
-    .wdata                (a_tag_word),
+    .addr                 (tag_set),
+    .wdata                (tag_word),
     .rdata                (tag_rdata[0]),
     .bist_mode            (bist_mode_q),
     .bist_start           (bist_start_q),
@@ -408,8 +415,8 @@ module weaver_bank
     .rst_n                (reset_n),
     .ce                   (tag_ce[1]),
     .we                   (tag_we[1]),
-    .addr                 (a_set),
-    .wdata                (a_tag_word),
+    .addr                 (tag_set),
+    .wdata                (tag_word),
     .rdata                (tag_rdata[1]),
     .bist_mode            (bist_mode_q),
     .bist_start           (bist_start_q),
@@ -428,8 +435,8 @@ module weaver_bank
     .rst_n                (reset_n),
     .ce                   (tag_ce[2]),
     .we                   (tag_we[2]),
-    .addr                 (a_set),
-    .wdata                (a_tag_word),
+    .addr                 (tag_set),
+    .wdata                (tag_word),
     .rdata                (tag_rdata[2]),
     .bist_mode            (bist_mode_q),
     .bist_start           (bist_start_q),
@@ -448,8 +455,8 @@ module weaver_bank
     .rst_n                (reset_n),
     .ce                   (tag_ce[3]),
     .we                   (tag_we[3]),
-    .addr                 (a_set),
-    .wdata                (a_tag_word),
+    .addr                 (tag_set),
+    .wdata                (tag_word),
     .rdata                (tag_rdata[3]),
     .bist_mode            (bist_mode_q),
     .bist_start           (bist_start_q),
@@ -484,7 +491,6 @@ module weaver_bank
     t_entry_q       <= a_entry_q;
     t_dir_q         <= a_dir_q;
     t_slot_q        <= a_slot_q;
-    t_victim_q      <= a_victim;
     t_state_valid_q <= a_fill_q ? a_fill_valid : read_valid;
     t_state_lru_q   <= a_fill_q ? a_fill_lru : read_lru;
     t_forward_q     <= t_valid_q && t_addr_q[SET_W-1:0] == a_set;
@@ -492,8 +498,6 @@ module weaver_bank
 
   // Hit path: tag compare, parity and valid in one stage. A parity error
   // disqualifies only its own way and clears that way's valid bit at C.
-  logic [WAYS-1:0]    t_state_valid;
-  logic [2:0]         t_state_lru;
   logic [LTAG_W-1:0]  t_line_tag;
   logic               t_request;
   logic [WAYS-1:0]    way_match;
@@ -566,7 +570,7 @@ module weaver_bank
   end
 
   always_ff @(posedge clk) begin
-    c_way_q          <= t_fill_q ? way_index(t_victim_q) : way_index(way_hit);
+    c_way_q          <= t_fill_q ? way_index(t_victim) : way_index(way_hit);
     c_set_q          <= t_addr_q[SET_W-1:0];
     c_entry_q        <= t_entry_q;
     c_core_q         <= t_core_q;
@@ -838,6 +842,9 @@ module weaver_bank
   // has been released for eight cycles.
   tag_hit_onehot: assert property (@(posedge clk) disable iff (!reset_n)
     !$past(reset_n, 8) || (way_hit & (way_hit - 1'b1)) == '0);
+
+  tag_port_shared: assert property (@(posedge clk) disable iff (!reset_n)
+    !$past(reset_n, 8) || !(tag_fill_write && a_valid_q));
 
   fill_spacing: assert property (@(posedge clk) disable iff (!reset_n)
     !$past(reset_n, 8) || !(a_valid_q && a_fill_q) || (!(t_valid_q && t_fill_q) && !(c_valid_q && c_fill_q)));
