@@ -216,7 +216,9 @@ second half arrives by its deadline (review finding R8).
 
 The fill operation takes stage A ahead of every request, so a bank never
 back-pressures a fill. At T it writes the victim's tag, choosing an invalid way
-first and else the pseudo-LRU way. At C it sets the valid bit, updates the
+first and else the pseudo-LRU way, with the state that the two operations
+ahead of it leave. No request is granted while the fill header lands or while
+the fill is at A, so no request reads the tags while the fill writes them. At C it sets the valid bit, updates the
 pseudo-LRU state, closes the directory entry and sends the waiter list
 {slot, core mask, tags} to the top. At D0 to D3 it writes beat k into data
 macro k. A request ahead of the fill in the pipeline merges into the entry
