@@ -195,12 +195,10 @@ clock controller built to that rule puts the master on the wrong phase.
 The constraints give ``ctrl_phase`` an input delay of 469 ps against
 ``clk_core``, half a core period, as for the resets and test pins. The
 first pass's direct path from the pin to the gate's enable missed setup by
-234.4 ps at SS in run r08. The path now ends at ``ctrl_phase_q``, which is
-meant to stand beside the pin, but placement moves only the registers of
-the ``core_*``, ``l2_*`` and ``csr_*`` ports to their pins. In the placed
-database of section 2.2 the register stands at (160.6, 137.4) um, about
-185 um from the pin at (0.2, 112.8) um. No run record times the registered
-path yet (section 12).
+234.4 ps at SS in run r08. The path now ends at ``ctrl_phase_q``. Global
+placement moves it to its pin, as it moves the registers of the
+``core_*``, ``l2_*`` and ``csr_*`` ports. No run record gives the
+registered path's slack yet (section 12).
 
 The top's tree is designed: a trunk from the clock pin to the middle of the
 strip, balanced branches to both ends and taps per partition and region
@@ -245,18 +243,20 @@ window.
 ============== ============================== ==================================================
 Reset          Ports held                     Release
 ============== ============================== ==================================================
-``rst_n``      ``core_req_ready`` 0 from the  ``core_req_ready`` rises 9 cycles after the first
-               fourth ``clk`` edge that       ``clk`` edge at which ``rst_n`` is high, and never
-               samples ``rst_n`` low.         more than 12
-               ``core_rsp_valid``,
-               ``l2_req_valid`` and
-               ``l2_fill_credit`` 0 from the
-               fifth. ``core_rsp_credit``
+``rst_n``      ``core_req_ready`` 0 from the  ``core_req_ready`` rises at the ninth ``clk`` edge
+               fourth ``clk`` edge that       after the first edge at which ``rst_n`` is high,
+               samples ``rst_n`` low.         so a waiting request is transferred at the
+               ``core_rsp_valid``,            tenth. The rise never comes later than the
+               ``l2_req_valid``,              twelfth
+               ``l2_fill_credit`` and
+               ``STATUS.CORE_READY`` 0 from
+               the fifth. ``core_rsp_credit``
                and ``l2_fill_valid`` ignored
-``ctrl_rst_n`` ``csr_awready``,               Within 4 ``clk_ctrl`` cycles after the first
-               ``csr_wready`` and             ``clk_ctrl`` edge at which ``ctrl_rst_n`` is high
-               ``csr_arready`` 0 from the
-               second ``clk_ctrl`` edge that
+               from the fifth
+``ctrl_rst_n`` ``csr_awready``,               The readies rise at the second ``clk_ctrl`` edge
+               ``csr_wready`` and             after the first ``clk_ctrl`` edge at which
+               ``csr_arready`` 0 from the     ``ctrl_rst_n`` is high, so a waiting transfer is
+               second ``clk_ctrl`` edge that  taken at the third
                samples ``ctrl_rst_n`` low,
                ``csr_bvalid`` and
                ``csr_rvalid`` from the third
@@ -347,8 +347,8 @@ The sequence is as follows.
    need not be returned meanwhile.
 4. Read ``STATUS`` until ``BUSY`` is 0. ``BIST_DONE`` is then 1, and
    ``BIST_FAIL`` is 1 if a macro failed. ``BIST_ABORTED`` instead shows that
-   ``rst_n`` cut the run. When ``ctrl_rst_n`` was applied together with
-   that ``rst_n`` or overlapping it, ``STATUS`` reads 0x20 once both have
+   ``rst_n`` cut the run. When ``ctrl_rst_n`` was applied at any time
+   after the command was accepted, ``STATUS`` reads 0x20 once both have
    ended (Weaver-GC Interface, section 6).
 5. Read ``BIST_CYCLES``, ``FAIL_MASK_LO`` and ``FAIL_MASK_HI``, and the
    ``MACRO_RESULT`` of every macro whose mask bit is set.
@@ -455,12 +455,17 @@ Liberty figures through them are estimates.
 12 Open items
 =============
 
-The block is not signed off. The partition passes its sign-off run on the
-current RTL and bench (runs r22 and r26). The top on the RTL of
+The block is not signed off. The partition passed its last sign-off run at
+commit ``6f569d8`` (run r31). Its sign-off bench is the top's RTL and
+testbench around ``u_bank0``, and the BIST, fill-write and idle stages and
+the testbench's exact BIST count were added after that commit, so the
+checks that run the testbench (``design``, ``bench``, ``coverage``,
+``mutants``, ``gatesim`` and ``record``, and the workload behind ``power``
+and ``ir``) have not run on the RTL handed over. The top on the RTL of
 ``0ed6753`` was routed with no router violation, repaired by its scripted
 ECO, routed again, its clock taps aligned again and judged (runs r28 and
-r30). The RTL with the transport stages (``80b7c04``) is routed, repaired by
-the scripted ECO, routed again, its clock taps aligned again and judged
+r30). The RTL with the transport stages (``80b7c04``) is routed, repaired
+by the scripted ECO, routed again, its clock taps aligned again and judged
 (run r33). The misses are given in the following table, each with its
 latest figure and the run that made it.
 
@@ -506,8 +511,7 @@ are the following:
 * V1 and F5 need placed timing at SS of every transport segment on the
   current RTL, with the L2 arbiter within 750 um of ``u_bank3``'s pins.
 * P1 and P2 need ``func`` timing at SS of the registered ``ctrl_phase`` and
-  of the reset tree on a layout. ``ctrl_phase_q`` is not yet held to its
-  pin by placement (section 5).
+  of the reset tree on a layout.
 * V4 and F10 need the outline goal in a sign-off run of the top, and V5 and
   F6 its ``clocks`` check and the flat skew and insertion check at SS.
 

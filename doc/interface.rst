@@ -206,7 +206,8 @@ holds a credit for that port, and spends the credit when the line is
 scheduled. The core returns one credit for every cycle in which
 ``core_rsp_credit[i]`` is high. It returns exactly one credit for each line it
 has consumed, never holds more than 4 unreturned credits, and returns no
-credit at start-up.
+credit at start-up. A line's credit can be returned from the cycle that
+carries the line's beat 3 on.
 
 Because the request limit of section 2 equals the credits, every request
 that the port has accepted is answered without the core returning a credit.
@@ -243,10 +244,11 @@ each other without a gap, and the beats of two fills never interleave.
 
 The fill port has no ready signal. The L2 starts with 64 fill credits when
 ``rst_n`` is applied, one per staging slot, and spends one per fill. The cache
-returns a credit with a one-cycle pulse on ``l2_fill_credit`` when the fill's
-staging slot is freed, which is after the last core waiting for the line has
-been sent it. No credit is returned at start-up. A fill sent with a credit is
-always accepted.
+returns a fill's credit with a one-cycle pulse on ``l2_fill_credit`` once the
+fill's staging slot is freed. The pulse follows beat 0 of the line to the last
+core waiting for it on ``core_rsp_*``, and pulses come at most one per cycle.
+The exact cycle of a pulse is free. No credit is returned at start-up. A fill
+sent with a credit is always accepted.
 
 The L2 must never send a fill for an ID that is not outstanding. In
 particular it must discard the fill of every read accepted before the first
@@ -264,10 +266,12 @@ these include reads accepted while ``rst_n`` is applied.
 The slave follows AXI4-Lite with these rules:
 
 * The write address and write data can arrive in either order or together.
-  The slave handles one write at a time and accepts the next write after the
-  B handshake of the previous one.
-* The slave handles one read at a time, and a read can proceed alongside a
-  write. Read latency is not fixed.
+  The slave performs one write at a time. It can take the next write's
+  address and data while a B response waits, and performs that write after
+  the B handshake.
+* The slave handles one read at a time and takes the next read address only
+  after the R handshake. A read can proceed alongside a write. Read latency
+  is not fixed.
 * Every access receives OKAY. Address bits [1:0] are ignored.
 * A read of an unmapped address returns 0. A write to a read-only or unmapped
   address has no effect.
@@ -343,13 +347,15 @@ The macro index ``m`` is mapped in section 9.2.
 6 Commands
 ==========
 
-A ``COMMAND`` write with bit 0 or bit 1 set is accepted when ``STATUS.BUSY``
-is 0 and ``STATUS.CORE_READY`` is 1. Otherwise it is ignored and changes
-nothing. A write with both bits set starts a BIST run only, since the run ends
-with an invalidation anyway. A command whose B response has been sent is
-accepted or ignored already. A ``STATUS`` read issued after that response
-shows an accepted command as busy or finished, and ``ctrl_rst_n`` does not
-cancel it.
+A ``COMMAND`` write with bit 0 or bit 1 set is accepted if ``STATUS.BUSY``
+is 0 and ``STATUS.CORE_READY`` is 1 when the slave performs the write
+(section 5.1), not when it takes the write's address and data. Otherwise it
+is ignored and changes nothing. A write with both bits set starts a BIST run
+only, since the run ends with an invalidation anyway. A command whose B
+response has been sent is accepted or ignored already. A ``STATUS`` read
+issued after that response shows an accepted command as busy or finished,
+and ``ctrl_rst_n`` does not cancel it. A command whose address and data the
+slave has taken, but whose B response ``ctrl_rst_n`` drops, may run or not.
 
 Both commands begin by quiescing. Every ``core_req_ready`` falls, and every
 request accepted before that is completed, misses included. The L2 must
@@ -369,18 +375,20 @@ results, sets ``BIST_DONE`` (and ``BIST_FAIL`` if a macro failed), clears
 ``core_req_ready`` rise again. A BIST run cut by ``rst_n`` at any point after
 its acceptance reads as ``BIST_ABORTED``, with ``BUSY`` and ``BIST_DONE`` at 0.
 
-A command is accepted when the slave takes its ``COMMAND`` write with
-``BUSY`` at 0 and ``CORE_READY`` at 1, before the B response. From then on a
-cut by ``rst_n`` sets ``BIST_ABORTED``, also when ``rst_n`` reaches the core
-domain before the core domain has seen the command. ``ctrl_rst_n`` clears the
-record of the run. When ``ctrl_rst_n`` is applied between the acceptance and
-the ``STATUS`` read, together with the ``rst_n`` that cuts the run or
-overlapping it in any way, ``BIST_ABORTED`` reads 0, and ``STATUS`` reads
-0x20 (``CORE_READY`` alone) once both resets have ended. The one exception is
-a ``BIST_START`` accepted after ``ctrl_rst_n`` has ended and before
-``CORE_READY`` falls, which is a new run and reads as aborted.
-The march elements and backgrounds are defined in the Weaver-GC
-Specification, section 13.
+``CORE_READY`` reads 0 once five ``clk`` edges have sampled ``rst_n`` low,
+one edge later if the first falls in the synchronizer's setup window, so a
+``COMMAND`` write that the slave performs at or before the fifth of those
+edges, with ``BUSY`` at 0, is accepted. From the acceptance on, a cut by
+``rst_n`` sets ``BIST_ABORTED``, also when ``rst_n`` reaches the core domain
+before the core domain has seen the command. ``ctrl_rst_n`` clears the
+record of the run. When ``ctrl_rst_n`` is applied at any time between the
+acceptance and the ``STATUS`` read, before, during or after the ``rst_n``
+that cuts the run, ``BIST_ABORTED`` reads 0, and ``STATUS`` reads 0x20
+(``CORE_READY`` alone) once both resets have ended. The one exception is a
+``BIST_START`` accepted after ``ctrl_rst_n`` has ended and before
+``CORE_READY`` falls, which is a new run and reads as aborted. The march
+elements and backgrounds are defined in the Weaver-GC Specification, section
+13.
 
 7 Clocks, resets and modes
 ==========================
@@ -426,21 +434,29 @@ behave during each reset as in the following table.
 Reset          Ports while the reset is applied and synchronized
 ============== ===============================================================
 ``rst_n``      ``core_req_ready`` is 0 once four ``clk`` edges have sampled
-               ``rst_n`` low, and ``core_rsp_valid``, ``l2_req_valid`` and
-               ``l2_fill_credit`` once five, each one edge later if the first
-               falls in the synchronizer's setup window. ``core_rsp_credit``
-               and ``l2_fill_valid`` are ignored. ``core_req_ready`` stays 0
-               until every bank has left reset and one cycle more, which is 9
-               cycles after the first ``clk`` edge at which ``rst_n`` is high,
-               one more if that edge falls in the synchronizer's setup window,
-               and never more than 12.
+               ``rst_n`` low, and ``core_rsp_valid``, ``l2_req_valid``,
+               ``l2_fill_credit`` and ``STATUS.CORE_READY`` once five, each
+               one edge later if the first falls in the synchronizer's setup
+               window. ``core_rsp_credit`` and ``l2_fill_valid`` are ignored
+               from the fifth edge until the reset ends. Before that edge the
+               cores and the L2 keep their rules (sections 3.2 and 4.2), and a
+               credit returned in the first four cycles without a line behind
+               it trips the port slice's assertion. ``core_req_ready`` stays 0
+               until every bank has left reset and one cycle more. It rises at
+               the ninth edge after the first ``clk`` edge at which ``rst_n``
+               is high, so a waiting request is transferred at the tenth. Both
+               are one edge later if that first edge falls in the
+               synchronizer's setup window, and the rise never comes later
+               than the twelfth edge.
 ``ctrl_rst_n`` ``csr_awready``, ``csr_wready`` and ``csr_arready`` are 0 once
                two ``clk_ctrl`` edges have sampled ``ctrl_rst_n`` low, and
                ``csr_bvalid`` and ``csr_rvalid`` once three, each one edge
                later if the first falls in the synchronizer's setup window.
-               They stay 0 until the control domain has left reset, within 4
-               ``clk_ctrl`` cycles after the first ``clk_ctrl`` edge at which
-               ``ctrl_rst_n`` is high.
+               They stay 0 until the control domain has left reset. The
+               readies rise at the second ``clk_ctrl`` edge after the first
+               ``clk_ctrl`` edge at which ``ctrl_rst_n`` is high, the third if
+               that edge falls in the synchronizer's setup window, so a
+               waiting transfer is taken at the next ``clk_ctrl`` edge.
 ============== ===============================================================
 
 Each ready is a register that takes its reset one stage ahead of the logic
@@ -532,8 +548,9 @@ BIST run cut by ``rst_n``                     ``STATUS`` reads 0x30 (``BIST_ABOR
                                               ``CORE_READY``), also when ``rst_n`` comes
                                               before the core domain acknowledges the
                                               command.
-BIST run cut by both resets, together or      ``STATUS`` reads 0x20 (section 6).
-overlapping
+BIST run cut by ``rst_n``, with               ``STATUS`` reads 0x20 (section 6).
+``ctrl_rst_n`` at any time between the
+acceptance and the ``STATUS`` read
 ``COMMAND`` with both bits set                BIST run only.
 Credits at start-up                           4 lines per core port and 64 fill credits. None
                                               is returned at start-up.

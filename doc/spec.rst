@@ -248,10 +248,11 @@ served by a later read of the same slot. Ports are held back from bank grants fo
 multicast only once every remaining port of its mask holds a credit, which
 lasts at most 4 cycles, and a later multicast may pass a blocked one. Without
 this, one core without credits froze the ports of every multicast that named
-it (review finding R7). The slot and its L2 credit are freed two cycles after
-the grant to the last waiter. Both halves of that line have been read by its
-grant, so an L2 fill that reuses the slot writes its first beat at least
-four cycles after the last read (review finding S2). Assertions check that no
+it (review finding R7). The slot is freed two cycles after the grant to the
+last waiter, and its L2 credit pulse follows that waiter's beat 0 on
+``core_rsp_*`` (Weaver-GC Interface, section 4.2). Both halves of that line
+have been read by its grant, so an L2 fill that reuses the slot writes its
+first beat at least four cycles after the last read (review finding S2). Assertions check that no
 L2 write lands in a half that a line buffer still has to read.
 
 The fill path sustains one line per 4 cycles, against the L2's peak of one
@@ -311,10 +312,16 @@ at most one grant every 4 cycles. Order between lines is free because every
 beat carries its tag, and a port without credit blocks only the lines for its
 core. Presenting a mask of cores rather than the oldest line lets four banks at
 one beat per cycle deliver one line per cycle when hits are spread (review
-finding R5). The target is at least 980 lines per 1,000 cycles. The request
-limit of section 7 leaves each core 4 requests in flight, and the workload of
-the testbench gave 987 to 994 lines per 1,000 cycles over 20 random starts
-(run r19).
+finding R5). The target is at least 980 lines per 1,000 cycles on the
+testbench's workload (``+test=workload``), in which every core sends hits
+at full rate, asks for every bank once in each group of four requests, in
+a random order, and returns each line's credit two or three cycles after
+its beat 3. The request limit of section 7 leaves each core 4 requests in
+flight, and the workload gave 987 to 994 lines per 1,000 cycles over 20
+random starts (run r19). With a bank drawn at random for every request the
+banks conflict, and the same cores reached 856 to 911 lines per 1,000
+cycles over 12 seeds on commit ``e3f7240`` (``+test=random``). That figure
+is the throughput under bank conflicts of section 15.8.
 
 A line is offered only once its hit is confirmed at C, not at grant, so a
 scheduler grant never meets a line that a miss has withdrawn at C (case C2).
@@ -1295,7 +1302,7 @@ cycles when the port is free (review finding R6). A bank then sustains at most
 can only leave for a port that is free and holds a credit, so the spare
 entries decide how often a bank finds one. The depths accepted by the
 requirements were measured as in the following table, on the testbench's
-``+test=workload`` run (hits spread over the banks) and ``+test=random`` run
+``+test=workload`` run (section 8) and ``+test=random`` run
 (random banks, misses and merges), each from random start states. Cells and
 flops are Yosys's generic count of one bank with the macros left out, before
 technology mapping.

@@ -6,12 +6,17 @@ misses to the same line into one L2 read, and multicasts each fill to every
 waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
-bank partition is signed off (SIGNOFF PASS, 28 checks) on the current RTL
-and bench, run again with `--record` at commit `6f569d8` with the
-transport stages of the top, whose bench figures moved with them (hit
-latency 12, workload 984, conflicts 881 lines per 1,000 cycles, runs/r31).
-Its netlist and layout are those of runs/r16, since the RTL changes since
-then leave the bank's synthesized netlist unchanged. On the way its whole
+bank partition passed its last sign-off run (SIGNOFF PASS, 28 checks, with
+`--record`) at commit `6f569d8`, with the transport stages of the top,
+whose bench figures moved with them (hit latency 12, workload 984,
+conflicts 881 lines per 1,000 cycles, runs/r31). The bank's sign-off bench
+is the whole top RTL and testbench around `u_bank0`, and the BIST,
+fill-write and idle stages and the testbench's exact BIST count came after
+that commit, so the checks that run the testbench (`design`, `bench`,
+`coverage`, `mutants`, `gatesim` and `record`, and the workload behind
+`power` and `ir`) have not run on the RTL and bench handed over. The
+bank's netlist and layout are those of runs/r16, since the RTL changes
+since then leave its synthesized netlist unchanged. On the way its whole
 run failed `gatesim`, from two faults of the bench, and `record`, on the
 conflict throughput that the request limit moved (runs/r20, runs/r22).
 The top has been revised (transport derivation, registered `ctrl_phase`,
@@ -58,7 +63,7 @@ the following table. Each figure names the run or commit that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, hits spread over banks | at least 980 lines per 1,000 cycles | 979 at seed 1 on the synthesized top netlist with the transport stages (sign-off's gatesim, build H6, runs/r33); 979 to 987 over the same 20 starts on `e3f7240`, with the BIST, fill and idle stages, 979 at one of them; 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
+| Hit throughput, each core asking for every bank once in each four requests | at least 980 lines per 1,000 cycles | 979 at seed 1 on the synthesized top netlist with the transport stages (sign-off's gatesim, build H6, runs/r33); 979 to 987 over the same 20 starts on `e3f7240`, with the BIST, fill and idle stages, 979 at one of them; 980 to 988 over 20 random starts with the transport stages, against 987 to 992 without them on the same starts (commit `531a39b`); 987 to 994 in runs/r19 | bench `+test=workload`, runs/r29 |
 | Hit latency without contention | at most 14 cycles | 11 cycles on the near pairs, 12 on the far pairs (core 0 to bank 3, core 7 to bank 0), with the transport stages; 10 on every pair without them (runs/r10) | bench `+test=latency`, runs/r29 |
 | BIST of all 34 macros | at most 8,000 cycles | 5,228 cycles with the BIST stages (commit `5fc7b58`), 5,204 without them (runs/r10) | bench `+test=bist` |
 | BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles before the BIST stages, tag, data and staging faults named, on the ECO'd top's final netlist of runs/r28 with the final bank netlists (runs/r30); on the routed top's netlist before its ECO (runs/r26) | `make exit-bist`, runs/r26, runs/r30 |
@@ -86,7 +91,7 @@ the following table. Each figure names the run or commit that produced it.
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) on the first pass (runs/r08), 24,509 synthesized and 43,475 after its ECO on `0ed6753` (runs/r28); 26,868 synthesized with the transport stages on `cf71fc6` (runs/r29), 27,621 with the BIST, fill and idle stages on `e3f7240` (`make synth-top`) | runs/r08, runs/r28, runs/r29 |
 | Line and branch coverage | at least 90% | lines 99.8%, branches 99.4% with the transport stages (99.7% and 99.4% on `0ed6753`); the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `4ba26ce`, runs/r29 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top with the transport stages after its ECO 1.11% on VDD and 1.14% on VSS at 270.1 mW (build H6, runs/r33); top after its ECO 1.24% in `func` at 265.3 mW (runs/r28); build E before its ECO 0.93% and 0.87% in `bist` at 240.9 mW (runs/r26); SRAM power an estimate | `signoff run`, runs/r26, runs/r28 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, on the current RTL and bench with `--record` at `6f569d8` (runs/r31), at `bea924a` before the transport stages (runs/r26); top with the transport stages after its ECO (build H6): SIGNOFF FAIL without drc, mutants and record, 21 checks passed, `gatesim` failing on the workload (979), `routing` and `lvs` on the one short, slack, clocks and electrical open (runs/r33); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, `signoff/pending` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, with `--record` at `6f569d8` (runs/r31), whose checks that run the testbench do not cover the BIST, fill-write and idle stages or the exact BIST count added since; at `bea924a` before the transport stages (runs/r26); top with the transport stages after its ECO (build H6): SIGNOFF FAIL without drc, mutants and record, 21 checks passed, `gatesim` failing on the workload (979), `routing` and `lvs` on the one short, slack, clocks and electrical open (runs/r33); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
