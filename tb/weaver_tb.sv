@@ -246,6 +246,7 @@ module weaver_tb;
   `include "weaver_tb_tests_traffic.svh"
   `include "weaver_tb_tests_resets.svh"
   `include "weaver_tb_tests_credits.svh"
+  `include "weaver_tb_tests_victim.svh"
 
   initial begin
     int seed;

@@ -334,6 +334,9 @@
         fail($sformatf("core %0d received %0d of 6 lines after returning credits",
                        core, lines[core] - lines_before));
     end
+
+    // Victim choice behind a hit, each point from a reset
+    test_victim_order();
   endtask
 
   // ==========================================================================
@@ -802,6 +805,7 @@
                       test_last_entry_credit_spent_by_multicast();
       "claim_returned_on_miss":
                       test_claim_returned_on_miss();
+      "victim_order": test_victim_order();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
