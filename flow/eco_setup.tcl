@@ -214,10 +214,11 @@ proc timed_delay {name} {
 
 set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $eco_setup_margin]
-set endpoints [lmap end $ends { get_full_name [$end pin] }]
+# Endpoints are kept as pin objects, since a port (scan_out) has no
+# instance pin of its name.
+set endpoints [lmap end $ends { $end pin }]
 set swapped 0
-foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
+foreach pin $endpoints {
     if {[get_property $pin slack_max] >= $eco_setup_margin} continue
     set end [lindex [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
         -endpoint_path_count 1] 0]
