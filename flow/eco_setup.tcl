@@ -214,11 +214,14 @@ proc timed_delay {name} {
 
 set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $eco_setup_margin]
-# Endpoints are kept as pin objects, since a port (scan_out) has no
-# instance pin of its name.
-set endpoints [lmap end $ends { $end pin }]
+set endpoints [lmap end $ends { get_full_name [$end pin] }]
 set swapped 0
-foreach pin $endpoints {
+foreach endpoint $endpoints {
+    # An output port (scan_out) has no instance pin of its name
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+        set pin [get_ports $endpoint]
+    }
     if {[get_property $pin slack_max] >= $eco_setup_margin} continue
     set end [lindex [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
         -endpoint_path_count 1] 0]

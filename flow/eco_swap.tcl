@@ -117,6 +117,69 @@ foreach {pin limit} [slew_misses] {
 puts "ECO swapped $swapped drivers of nets over the slew limit to SLVT"
 
 # ----------------------------------------------------------------------------
+# Port registers at SS
+# ----------------------------------------------------------------------------
+
+# The registers behind the input ports and ahead of the outputs must clock
+# within a budget of their mean arrival. A late one takes the SLVT flavour
+# of the clock buffer that drives it, which keeps every wire.
+if {$corner eq "SS" && [info exists eco_port_skew_target]} {
+    set test_ports {^(clk|scan_\w+|test_mode)(\[\d+\])?$}
+    set inputs [lmap port [all_inputs -no_clocks] {
+        expr {[regexp $test_ports [get_full_name $port]] ? [continue] : $port}
+    }]
+    set outputs [lmap port [all_outputs] {
+        expr {[regexp $test_ports [get_full_name $port]] ? [continue] : $port}
+    }]
+    set clock_pins [dict create]
+    set pins {}
+    foreach end [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$end pin]
+    }
+    foreach end [sta::find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        lappend pins [get_property [lindex [get_property $end points] 0] pin]
+    }
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {[llength $clock] == 1} {
+            dict set clock_pins [get_full_name $clock] $clock
+        }
+    }
+    # A register still late after its leaf buffer's swap takes the next
+    # buffer up its tree, at most three levels.
+    set swapped 0
+    for {set level 0} {$level < 3} {incr level} {
+        set arrivals [dict map {name pin} $clock_pins { get_property $pin arrival_max_rise }]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        dict for {name arrival} $arrivals {
+            if {[get_property [dict get $clock_pins $name] arrival_max_rise] - $mean <= $eco_port_skew_target} continue
+            set pin [dict get $clock_pins $name]
+            while {1} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                if {[llength $driver] != 1} break
+                set cell [get_cells -of_objects $driver]
+                if {![regexp {^BUF} [get_property $cell ref_name]]} break
+                set faster [twin $cell SL]
+                if {$faster ne ""} {
+                    replace_cell $cell $faster
+                    incr swapped
+                    break
+                }
+                set pin [get_pins [get_full_name $cell]/A]
+            }
+        }
+    }
+    set late [llength [lmap {name pin} $clock_pins {
+        expr {[get_property $pin arrival_max_rise] - $mean > $eco_port_skew_target ? 1 : [continue]}
+    }]]
+    puts [format "ECO port registers: %d, mean clock arrival %.1f ps, %d clock buffers swapped to SLVT, %d registers still over %.1f ps" \
+        [dict size $arrivals] $mean $swapped $late $eco_port_skew_target]
+}
+
+# ----------------------------------------------------------------------------
 # Setup at SS
 # ----------------------------------------------------------------------------
 

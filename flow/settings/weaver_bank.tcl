@@ -99,6 +99,13 @@ set eco_hold_margin      8.0
 set eco_slew_margin      100.0
 set eco_swap_margin      1.0
 set eco_swap_setup_slack 40.0
+# Scan inputs under eco_scan_hold_margin at FF get a hold cell ahead of
+# the route, since the route moved their clock skew by 28 ps. Port
+# registers later than the mean arrival by eco_port_skew_target at SS take
+# faster clock buffers after it.
+set eco_scan_hold_margin 20.0
+set eco_scan_hold_cell   HB1xp67_ASAP7_75t_L
+set eco_port_skew_target 40.0
 
 # A net over the slew limit at more loads than eco_split_loads is split
 # into groups no wider than eco_split_span (um), each with its own buffer.
