@@ -343,6 +343,37 @@ proc split_net {net} {
     return $inserted
 }
 
+# A net with few loads that its largest driver leaves over the limit is
+# long rather than wide: its loads get one buffer halfway along the wire
+# from the driver, which halves that wire. The fill data's 84 um run from
+# a BUFx4 to the data macros' logic read 244.8 ps on the first route and
+# 337.5 ps on the ECO's.
+proc repeat_net {net} {
+    global eco_split_buffer
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return 0
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $dx) / 2}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $dy) / 2}]
+    if {[catch {insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_repeat -net_name eco_repeat_net} message]} {
+        puts "ECO left [get_full_name $net] unrepeated: $message"
+        return 0
+    }
+    return 1
+}
+
 # A driver is sized up one drive step at a time until the extracted wiring
 # of its net meets the tightened limit.
 proc size_driver {net limit} {
@@ -374,6 +405,7 @@ proc size_driver {net limit} {
 }
 
 set split 0
+set repeated 0
 set sized 0
 set seen [dict create]
 foreach {pin limit} [slew_misses] {
@@ -385,11 +417,15 @@ foreach {pin limit} [slew_misses] {
     dict set seen $name 1
     incr sized [size_driver $net $limit]
     set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-    if {[worst_slew $net] > $limit && $loads > $eco_split_loads} {
-        incr split [split_net $net]
+    if {[worst_slew $net] > $limit} {
+        if {$loads > $eco_split_loads} {
+            incr split [split_net $net]
+        } else {
+            incr repeated [repeat_net $net]
+        }
     }
 }
-puts "ECO split wide nets with $split buffers and sized up $sized drivers"
+puts "ECO split wide nets with $split buffers, repeated $repeated long nets and sized up $sized drivers"
 
 # Clock pins of registers
 
