@@ -187,16 +187,18 @@ $(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.stamp
 	$(call openroad_stage,weaver_gc,flow/pdn_top.tcl,$(TOP)/2_2_pdn.log)
 
 $(TOP)/3_1_global_place.stamp: FORCE | $(TOP)/2_2_pdn.odb
-	$(call stamp,$(TOP)/2_2_pdn.odb flow/global_place.tcl $(FLOW_COMMON) flow/settings/weaver_gc.tcl $(TOP_SDC))
+	$(call stamp,$(TOP)/2_2_pdn.odb $(BANK_VIEWS) flow/global_place.tcl $(FLOW_COMMON) flow/settings/weaver_gc.tcl $(TOP_SDC))
 $(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.stamp
 	$(call openroad_stage,weaver_gc,flow/global_place.tcl,$(TOP)/3_1_global_place.log)
 
 $(TOP)/3_2_place.stamp: FORCE | $(TOP)/3_1_global_place.odb
-	$(call stamp,$(TOP)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON) flow/settings/weaver_gc.tcl $(TOP_SDC))
+	$(call stamp,$(TOP)/3_1_global_place.odb $(BANK_VIEWS) flow/detail_place.tcl $(FLOW_COMMON) flow/settings/weaver_gc.tcl $(TOP_SDC))
 $(TOP)/3_2_place.odb: $(TOP)/3_2_place.stamp
 	$(call openroad_stage,weaver_gc,flow/detail_place.tcl,$(TOP)/3_2_place.log)
 
-$(eval $(call back_end,weaver_gc,$(TOP),$(TOP_SDC),$(BANK)/6_final.gds $(BANK)/weaver_bank.lef))
+# Every timed stage of the top reads the bank's timing views, so they are
+# among its inputs, not only the floorplan's.
+$(eval $(call back_end,weaver_gc,$(TOP),$(TOP_SDC) $(BANK_VIEWS),$(BANK)/6_final.gds $(BANK)/weaver_bank.lef))
 
 # Hand-off map of the SRAMs to their BIST indices
 $(TOP)/weaver_gc.macro_map.txt: $(TOP)/weaver_gc.v $(BANK)/weaver_bank.v flow/macro_map.py
