@@ -35,8 +35,8 @@ build that produced it.
 ============ ===================== ============ ====== ===================================
 Level        Outline               Area         Aspect Source
 ============ ===================== ============ ====== ===================================
-weaver_gc    842.4 x 168.48 um     141,928 um2  5.0:1  Placed top of run r13
-weaver_bank  161.568 x 131.76 um   21,288 um2   1.2:1  Final DEF of the bank (section 2.3)
+weaver_gc    842.4 x 166.32 um     140,108 um2  5.1:1  Floorplan of run r34
+weaver_bank  161.568 x 129.6 um    20,939 um2   1.2:1  Final DEF of the bank (section 2.3)
 ============ ===================== ============ ====== ===================================
 
 The top is the 5:1 strip of the requirements, within the area goal of
@@ -455,13 +455,10 @@ Liberty figures through them are estimates.
 12 Open items
 =============
 
-The block is not signed off. The partition passed its last sign-off run at
-commit ``6f569d8`` (run r31). Its sign-off bench is the top's RTL and
-testbench around ``u_bank0``, and the BIST, fill-write and idle stages and
-the testbench's exact BIST count were added after that commit, so the
-checks that run the testbench (``design``, ``bench``, ``coverage``,
-``mutants``, ``gatesim`` and ``record``, and the workload behind ``power``
-and ``ir``) have not run on the RTL handed over. The top on the RTL of
+The block is not signed off. The partition passes its sign-off run on the
+RTL of ``d7167a5`` and the current bench, whose fill chooses its victim at
+T, with every check and ``--record`` (run r34). The top has not been built
+past global route on that partition. The top on the RTL of
 ``0ed6753`` was routed with no router violation, repaired by its scripted
 ECO, routed again, its clock taps aligned again and judged (runs r28 and
 r30). The RTL with the transport stages (``80b7c04``) is routed, repaired

@@ -139,6 +139,12 @@ r33   weaver_gc    80b7c04      ECO'd, taps    -233.6    -25.5     -8.6 FF   20 
                                 build H6
 r33   weaver_gc    6d020e4      global route,  -270.4    -37.8     -65.3     271      \-      \-
                                 build H7b
+r34   weaver_bank  d7167a5      sign-off with  +4.8      0.0       +1.0 FF   \-       0       4,978 um2
+                                record
+r34   weaver_gc    d7167a5      global route,  -347.0    -44.2     -14.2     358      \-      \-
+                                build T1
+r34   weaver_gc    d7167a5      global route,  -482.6    -94.7     -91.3     9,089    \-      \-
+                                build T2
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -177,3 +183,4 @@ r33   weaver_gc    6d020e4      global route,  -270.4    -37.8     -65.3     271
 - r31_top_stages_placed.rst: the top with transport stages placed under four sets of guides, its global routes not converged (9,966 overflow at best with the beat stages over their banks and wider boxes), the tap alignment crashing on the congested route, mutant 7 caught by a new latency step
 - r32_top_stages_routed.rst: the top with transport stages routed with no violation after guides spread evenly and bus drivers moved to their stages (global route 9,966 to 59 overflow), 431.1 ps short before its ECO from drivers a placer buffer kept away, the taps no longer aligned at global route, the sign-off drc retried
 - r33_top_stages_eco.rst: the top with transport stages routed in 58 minutes, repaired by its ECO to -233.6 ps at SS and -8.6 ps at FF, one short left by the ECO's route routed again by the final stage, judged by sign-off; the RTL with BIST, fill-write and idle stages overflowing its global route under three placements
+- r34_bank_victim.rst: the fill's victim chosen at T with both operations ahead, the bank rebuilt and signed off again after three ECO steps (scan hold cells, long-net repeaters, port clock swaps), the top with the BIST, fill-write and idle stages at global route on it

@@ -1,23 +1,25 @@
 name,figure,value
-weaver_bank,bench_bist_cycles,5204
-weaver_bank,bench_conflict_lines_per_kcycle,881
-weaver_bank,bench_cycles,5801
+weaver_bank,bench_bist_cycles,5228
+weaver_bank,bench_conflict_lines_per_kcycle,873
+weaver_bank,bench_cycles,5840
 weaver_bank,bench_hit_latency_cycles,12
-weaver_bank,bench_lines_per_kcycle,984
-weaver_bank,bench_workload_window_end_ns,5405
-weaver_bank,bench_workload_window_start_ns,1653
-weaver_bank,cell_area_um2,4887.97
-weaver_bank,core_area_um2,20715.3
-weaver_bank,die_area_um2,21288.2
+weaver_bank,bench_lines_per_kcycle,986
+weaver_bank,bench_victim_one_ahead_offset_core0,5
+weaver_bank,bench_victim_one_ahead_offset_core6,4
+weaver_bank,bench_workload_window_end_ns,5439
+weaver_bank,bench_workload_window_start_ns,1687
+weaver_bank,cell_area_um2,4978.14
+weaver_bank,core_area_um2,20370
+weaver_bank,die_area_um2,20939.2
 weaver_bank,excepted_endpoints,0
 weaver_bank,exceptions,4
-weaver_bank,hold_slack_ns,0.001397
+weaver_bank,hold_slack_ns,0.000994
 weaver_bank,period_ns,0.938
-weaver_bank,power_mw,53.9516
-weaver_bank,setup_slack_ns,0.002488
-weaver_bank,synth_cells,23356
-weaver_bank,timed_endpoints,41820
-weaver_bank,wire_length_um,271376
+weaver_bank,power_mw,53.9691
+weaver_bank,setup_slack_ns,0.004823
+weaver_bank,synth_cells,22890
+weaver_bank,timed_endpoints,41802
+weaver_bank,wire_length_um,269857
 weaver_gc,bench_bist_cycles,5204
 weaver_gc,bench_conflict_lines_per_kcycle,933
 weaver_gc,bench_cycles,5734
