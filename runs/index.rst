@@ -145,6 +145,8 @@ r34   weaver_gc    d7167a5      global route,  -347.0    -44.2     -14.2     358
                                 build T1
 r34   weaver_gc    d7167a5      global route,  -482.6    -94.7     -91.3     9,089    \-      \-
                                 build T2
+r34   weaver_gc    d7167a5      global route,  -244.9    -26.2     -54.4     379      \-      \-
+                                build T3
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records

@@ -19,7 +19,7 @@ as the flow's faults were found and mended (section 4). The top was built on the
 the same RTL (the BIST, fill-write and idle stages included),
 at 4 threads to global route, once as committed (build T1) and once with
 the fill-write stages in boxes over the fill pins of banks 0 and 2
-(build T2, section 6).
+(build T2, section 6), and once more on the final bank views (build T3).
 
 2 Fill victim
 =============
@@ -201,6 +201,7 @@ Build   Tree WNS      Route WNS     Route TNS     Overflow     Wire
 ======= ============= ============= ============= ============ ==========
 T1      -74.1 ps      -347.0 ps     -44.2 ns      358          2.14
 T2      -82.0 ps      -482.6 ps     -94.7 ns      9,089        \-
+T3      -32.7 ps      -244.9 ps     -26.2 ns      379          2.27
 ======= ============= ============= ============= ============ ==========
 
 (global route on its own estimate, wire in millions of um). Build T1's
@@ -214,6 +215,16 @@ beat bus from stage 0, over bank 0's pins, to port slice 7, about 600 um.
 In build T2 the stages' input and output buffers stayed where the placer
 had put them, and the route's demand rose by 15% over banks 1 and 2. The
 boxes are not kept.
+
+Build T3 is build T1's settings on the bank's final views of section 5,
+from global placement on at 8 threads, after the top's stages took the
+bank's views among their inputs (commit ``df3a308``): until then only the
+floorplan hashed them, and it came out identical on the new views. Its
+overflow (M2 118, M4 182, M6 68) lies at x 350 to 400 um (143) and 150 to
+200 um (82), and its worst path runs from the staging unit's
+``withdraw_wait[1]`` register. T1 and T3 differ in the bank's timing views
+and in the thread count, so their figures are not a comparison of one
+change.
 
 Build T1's detailed route was started at 8 threads and stopped in its
 first pass, at half of it with 27,498 violations after about 20 minutes,
@@ -229,11 +240,18 @@ reduced to 700 pixels and 16 colours with ImageMagick's ``convert``.
 
 .. image:: weaver_bank_routed_r34.png
 
+Build T3's M6 congestion at global route is drawn in
+``runs/weaver_gc_congestion_m6_r34.png``, written by
+``flow/congestion_map.tcl`` (``make global-route-top``) and reduced to 32
+colours.
+
+.. image:: weaver_gc_congestion_m6_r34.png
+
 8 Not run
 =========
 
-The top was not taken to its ECO, final stage or sign-off, and was not
-built again on the bank's final views of section 5. Flat timing, skew,
+The top was not routed in detail on the bank's final views of section 5,
+nor taken to its ECO, final stage or sign-off. Flat timing, skew,
 scan shift, reset and floorplan checks were not run on either level.
 ``make exit-bist`` and ``make handoff`` were not run. The bank was built
 at 10 and 6 threads, and a build at the flow's default of 4 threads is

@@ -47,7 +47,7 @@ run from the staging unit's reset registers, on the fill-write bus into
 `u_bank3`, from the core request ports into the slices' ready registers and
 from the `l2_req_ready` port. The RTL with the BIST, fill-write and idle
 stages overflowed its global route under each placement tried: 271 to
-5,213 on the earlier bank (runs/r33), and 358 as committed and 9,089 with
+5,213 on the earlier bank (runs/r33), and 379 as committed and 9,089 with
 the fill-write stages over their banks' pins on the rebuilt bank
 (runs/r34). It has not been routed in detail, and the top has not been
 taken past global route on the bank of runs/r34, so it has no sign-off
@@ -76,7 +76,7 @@ the following table. Each figure names the run or commit that produced it.
 | Top routing and DRC (first pass) | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
 | Die | 5:1 strip, at most 142,000 um2 | 842.4 x 166.32 um (5.06:1), 140,108 um2, on the bank of runs/r34, 161.568 x 129.6 um; 842.4 x 168.48 um (5.0:1), 141,928 um2 on the earlier bank, 131.76 um tall | runs/r34, runs/r13, runs/r16 |
 | Top setup at SS, revised RTL and strip, routed | met in every mode | -233.6 ps in `func` and `bist` with the transport stages after the ECO and its tap alignment (402 of 17,200 endpoints, TNS -25.5 ns), -40.7 ps at TT, on `80b7c04` (build H6, runs/r33); -231.5 ps in `func` and `bist` with the clock taps aligned after the ECO's route (198 of 15,049 endpoints, TNS -9.6 ns), -14.4 ps at FF, on `0ed6753` (runs/r30); -348.4 ps before that alignment (434 endpoints, TNS -19.5 ns); -231.5 ps flat across both levels with the taps aligned (runs/r30); -348.4 ps flat across both levels; build E on `52e65ec` before its ECO -357.1 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
-| Top global route | reported | on the rebuilt bank with the BIST, fill-write and idle stages 358 overflow as committed and 9,089 with the fill-write stages over their banks' fill pins (builds T1 and T2, runs/r34); with the BIST, fill-write and idle stages 271, 5,213 and 345 overflow under three placements (builds H7b to H7d, runs/r33); with the transport stages 20 overflow, 2.05 million um, on `69aa8ce` (build H6, runs/r32); 59 on `d483a32` (build H2), against 9,966 on `9bf47d0` (runs/r31); 3 overflow on `0ed6753` and on `52e65ec` with the band padded at every legalization (runs/r26), 8 in the ECO's route (runs/r28); 17 at commit `33c24f1` (runs/r24) | runs/r26, runs/r28 |
+| Top global route | reported | on the rebuilt bank with the BIST, fill-write and idle stages 379 overflow as committed on its final views, -244.9 ps (build T3), 358 on its first views and 9,089 with the fill-write stages over their banks' fill pins (builds T1 and T2, runs/r34); with the BIST, fill-write and idle stages 271, 5,213 and 345 overflow under three placements (builds H7b to H7d, runs/r33); with the transport stages 20 overflow, 2.05 million um, on `69aa8ce` (build H6, runs/r32); 59 on `d483a32` (build H2), against 9,966 on `9bf47d0` (runs/r31); 3 overflow on `0ed6753` and on `52e65ec` with the band padded at every legalization (runs/r26), 8 in the ECO's route (runs/r28); 17 at commit `33c24f1` (runs/r24) | runs/r26, runs/r28 |
 | Top detailed route | no violation | with the transport stages 0 violations after 10 passes in 58 minutes at 14 threads (build H6, runs/r33), and one short left after the 30 passes of the ECO's route, routed again by the final stage (runs/r33); with the transport stages 0 violations after 10 passes, 1 hour 48 minutes at 14 threads (build H4, runs/r32); 0 violations after 13 passes, 1 hour 26 minutes at 12 threads, on `0ed6753`, and 0 after 10 passes in the ECO's route (2 hours 13 minutes with its global route); 30 after 21 passes, stalled, at commit `a00712d` (runs/r24) | runs/r28 |
 | Top hold, revised RTL and strip, routed | met in every mode | -8.6 ps at FF, -79.1 ps at SS and -90.3 ps in `shift` with the transport stages (build H6, runs/r33); -33.9 ps at FF with the taps aligned (231 endpoints), -46.1 ps at SS and in `shift` (13 endpoints in `shift`) (runs/r30); -65.4 ps at FF before (448 endpoints, TNS -12.5 ns); -65.4 ps flat at FF in `func`, `bist` and `shift`; build E before its ECO -83.7 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
 | Top transitions, revised, routed | at most 320 ps | 306 pins over at SS with the transport stages after the ECO, worst 629.2 ps (build H6, runs/r33); 73 pins over at SS after the ECO, worst 543.6 ps; build E before its ECO 1,689 pins (runs/r26) | `signoff run`, runs/r28 |
