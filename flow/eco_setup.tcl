@@ -457,8 +457,32 @@ if {[info exists eco_clock_slew]} {
 
 # repair_design takes the rest. The test pins' nets are under case
 # analysis, which it skips, so they are freed for it and held again.
+# It stops (RSZ-3006) on a net that it buffers with a held hold cell among
+# the loads. It then runs again with the hold cells freed, and any that it
+# sized get their own masters back.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+if {[catch {repair_design} message]} {
+    if {![string match *RSZ-3006* $message]} {
+        error $message
+    }
+    puts "ECO freed the hold cells for repair_design: $message"
+    set hold_masters [dict create]
+    foreach cell $kept {
+        dict set hold_masters [get_full_name $cell] [get_property $cell ref_name]
+    }
+    unset_dont_touch $kept
+    repair_design
+    set restored 0
+    dict for {name master} $hold_masters {
+        set cell [get_cells $name]
+        if {[get_property $cell ref_name] ne $master} {
+            replace_cell $cell $master
+            incr restored
+        }
+    }
+    puts "ECO gave $restored hold cells their masters back"
+    set_dont_touch $kept
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
