@@ -147,6 +147,10 @@ r34   weaver_gc    d7167a5      global route,  -482.6    -94.7     -91.3     9,0
                                 build T2
 r34   weaver_gc    d7167a5      global route,  -244.9    -26.2     -54.4     379      \-      \-
                                 build T3
+r35   weaver_gc    d7167a5      detailed       -465.3    -70.9     -76.3     \-       0       \-
+                                route, T3
+r35   weaver_gc    d7167a5      ECO setup and  -97.5     -2.6      +8.0 FF   \-       \-      \-
+                                hold, T3
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -186,3 +190,4 @@ r34   weaver_gc    d7167a5      global route,  -244.9    -26.2     -54.4     379
 - r32_top_stages_routed.rst: the top with transport stages routed with no violation after guides spread evenly and bus drivers moved to their stages (global route 9,966 to 59 overflow), 431.1 ps short before its ECO from drivers a placer buffer kept away, the taps no longer aligned at global route, the sign-off drc retried
 - r33_top_stages_eco.rst: the top with transport stages routed in 58 minutes, repaired by its ECO to -233.6 ps at SS and -8.6 ps at FF, one short left by the ECO's route routed again by the final stage, judged by sign-off; the RTL with BIST, fill-write and idle stages overflowing its global route under three placements
 - r34_bank_victim.rst: the fill's victim chosen at T with both operations ahead, the bank rebuilt and signed off again after three ECO steps (scan hold cells, long-net repeaters, port clock swaps), the top with the BIST, fill-write and idle stages at global route on it
+- r35_top_victim_route.rst: the top on the bank's final views routed with no violation in 15 passes, 220 to 255 ps slower extracted than at global route, the ECO's setup session stopped by a held hold cell and mended, the ECO's route stopped unconverged at the session's end

@@ -49,9 +49,11 @@ from the `l2_req_ready` port. The RTL with the BIST, fill-write and idle
 stages overflowed its global route under each placement tried: 271 to
 5,213 on the earlier bank (runs/r33), and 379 as committed and 9,089 with
 the fill-write stages over their banks' pins on the rebuilt bank
-(runs/r34). It has not been routed in detail, and the top has not been
-taken past global route on the bank of runs/r34, so it has no sign-off
-run on it.
+(runs/r34). On the bank of runs/r34 the top (379 overflow) was routed
+with no violation, extracted at -465.3 ps, 220 ps under its global
+route's estimate, and its ECO's setup session reached -97.5 ps before
+the ECO's route, which was stopped unconverged (runs/r35). It has no
+final database and no sign-off run on that bank.
 
 ![Routed top level, M6 and M7](runs/weaver_gc_routed_r33.png)
 
