@@ -78,3 +78,4 @@ the session.
 
 - The ECO's route, the final stage and sign-off at the top on this bank.
 - The allowance between global route and routed timing at the top.
+- No layout picture of this build was made.
