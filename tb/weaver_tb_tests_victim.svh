@@ -6,7 +6,7 @@
   localparam int VICTIM_FILL_DELAY = 20;
   localparam int VICTIM_FIRST      = -2;
   localparam int VICTIM_LAST       = 10;
-  localparam int VICTIM_REFETCH    = 150;
+  localparam int VICTIM_REFETCH    = 200;
   localparam int VICTIM_FLIP_BIT   = 26;
 
   longint      victim_read_edge [logic [33:0]];
@@ -341,6 +341,9 @@
       l2_delay_max = VICTIM_FILL_DELAY;
       if (reads_of(set_lines[ahead]) == earlier[ahead])
         fail($sformatf("%s: no refetch of line %0d after its parity error", what, ahead));
+      csr_read(REG_PARITY, parity_errors);
+      if (parity_errors != 1)
+        fail($sformatf("%s: PARITY_ERRORS %0d after one flipped bit", what, parity_errors));
       for (int line = 0; line < 5; line++)
         if (line != ahead && tree_way(line) >= 0) begin
           victim_read_now(3, set_lines[line], what, reads);
@@ -360,7 +363,7 @@
     if (!ahead_hits)
       tree_fill(ahead);
 
-    // Timing, L2 reads and the parity count
+    // Timing and L2 reads
     placed = accept_edge[core] - victim_fill_edge[set_lines[4]];
     if (placed != offset)
       fail($sformatf("%s: line %0d taken at edge %0d, %0d edges after line 4's first fill beat",
@@ -375,11 +378,6 @@
     else if (reads_of(set_lines[ahead]) != earlier[ahead] + 1 && parity)
       fail($sformatf("%s: %0d L2 reads of line %0d after its parity error, expected 1", what,
                      reads_of(set_lines[ahead]) - earlier[ahead], ahead));
-    if (parity) begin
-      csr_read(REG_PARITY, parity_errors);
-      if (parity_errors != 1)
-        fail($sformatf("%s: PARITY_ERRORS %0d after one flipped bit", what, parity_errors));
-    end
 
     victim_readback(set_lines, what);
   endtask
