@@ -458,8 +458,9 @@ Liberty figures through them are estimates.
 The block is not signed off. The partition passes its sign-off run on the
 RTL of ``d7167a5``, whose fill chooses its victim at T, and the testbench
 of ``eb6bf00``, with every check and ``--record`` (run r36). The top on
-that partition was routed in detail with no violation (run r35); its
-ECO, final stage and sign-off have not run. The top on the RTL of
+that partition was routed in detail with no violation (runs r35 and
+r37), made final from that route without its ECO and judged there (run
+r37). Its ECO's route has not converged. The top on the RTL of
 ``0ed6753`` was routed with no router violation, repaired by its scripted
 ECO, routed again, its clock taps aligned again and judged (runs r28 and
 r30). The RTL with the transport stages (``80b7c04``) is routed, repaired
@@ -489,8 +490,13 @@ Top with stages, hold      -8.6 ps at FF, -79.1 ps at SS, -90.3 ps in ``shift`` 
 Top with stages, clocks    Port registers up to 79.7 ps from the mean clock arrival at FF,  r33
                            taps' mean register arrival 1,079.8 ps at SS
 Top with stages, slews     306 pins over 320 ps at SS, worst 629.2 ps                       r33
+Top on r36 bank, no ECO    Setup -465.3 ps at SS (983 endpoints), hold -76.3 ps at SS and    r37
+                           -65.2 ps at FF, 3,580 pins over 320 ps, port registers up to
+                           77.8 ps from the mean clock arrival, clock skew 258.1 ps flat
 Workload                   979 lines per 1,000 cycles at one start, against 980, on the     r33
-                           synthesized top netlist and on the RTL of ``e3f7240``
+                           synthesized top netlist and on the RTL of ``e3f7240``. Every
+                           start passes on the synthesized and final netlists of the top
+                           on the bank of run r36 (run r37)
 DRC, M4.W.3                1,403 markers on the 289 windows checked of the top, all inside  r28, r32
                            the partitions, on the partitions' V4 pads of two rows on the
                            memories' M4 supply pins. The pads are legal over the memory

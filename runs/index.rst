@@ -151,6 +151,10 @@ r35   weaver_gc    d7167a5      detailed       -465.3    -70.9     -76.3     \- 
                                 route, T3
 r35   weaver_gc    d7167a5      ECO setup and  -97.5     -2.6      +8.0 FF   \-       \-      \-
                                 hold, T3
+r37   weaver_gc    d7167a5      sign-off, no   -465.3    -70.9     -76.3     \-       \-      8,196 um2
+                                ECO
+r37   weaver_gc    d7167a5      ECO route,     \-        \-        +8.0 FF   1,559    \-      \-
+                                stopped
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -192,3 +196,4 @@ r35   weaver_gc    d7167a5      ECO setup and  -97.5     -2.6      +8.0 FF   \- 
 - r34_bank_victim.rst: the fill's victim chosen at T with both operations ahead, the bank rebuilt and signed off again after three ECO steps (scan hold cells, long-net repeaters, port clock swaps), the top with the BIST, fill-write and idle stages at global route on it
 - r35_top_victim_route.rst: the top on the bank's final views routed with no violation in 15 passes, 220 to 255 ps slower extracted than at global route, the ECO's setup session stopped by a held hold cell and mended, the ECO's route stopped unconverged at the session's end
 - r36_rebuild_incremental.rst: both levels rebuilt on a new machine with the figures of run r34, the bank signed off on the testbench with the victim step's cases for each way, the top at global route again, the ECO's route made incremental after a trial on the bank at half the processor time
+- r37_top_routed_final.rst: the top on the bank of run r36 routed with no violation, made final from its route without the ECO and judged by sign-off (gatesim passing, slack, clocks and electrical open), the ECO's incremental route at the top stopped in its first pass, the top's three control-logic mutant survivors worked through
