@@ -151,7 +151,7 @@ r35   weaver_gc    d7167a5      detailed       -465.3    -70.9     -76.3     \- 
                                 route, T3
 r35   weaver_gc    d7167a5      ECO setup and  -97.5     -2.6      +8.0 FF   \-       \-      \-
                                 hold, T3
-r37   weaver_gc    d7167a5      sign-off, no   -465.3    -70.9     -76.3     \-       \-      8,196 um2
+r37   weaver_gc    d7167a5      sign-off, no   -465.3    -70.9     -76.3     \-       1,238   8,196 um2
                                 ECO
 r37   weaver_gc    d7167a5      ECO route,     \-        \-        +8.0 FF   1,559    \-      \-
                                 stopped

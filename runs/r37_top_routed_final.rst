@@ -211,7 +211,22 @@ every bench run. The trial's second half, reads during a march, failed on
 the real RTL as well, from a fault in the trial sequence, and was not run
 again.
 
-7 Open
+7 DRC
+=====
+
+The drc run (``--only drc -j 10``, 45 minutes) left the one rule of the
+``tool:`` row in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  drc
+           fail rule/M4.W.3: 1238 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+           note: the deck ran on 289 of the die's 1445 windows; --seed draws others
+
+No other judged rule failed. Where the markers lie was not checked in this
+run, and ``make signoff-drc-memories`` was not run on this GDS.
+
+8 Open
 ======
 
 - The ECO's route at the top. With the tracks full around the repaired

@@ -100,7 +100,7 @@ the following table. Each figure names the run or commit that produced it.
 | Top hold, revised RTL and strip, routed | met in every mode | -76.3 ps at SS, -65.2 ps at FF and -69.2 ps in `shift` at FF on the bank of runs/r36, routed and not repaired (runs/r37); -8.6 ps at FF, -79.1 ps at SS and -90.3 ps in `shift` with the transport stages (build H6, runs/r33); -33.9 ps at FF with the taps aligned (231 endpoints), -46.1 ps at SS and in `shift` (13 endpoints in `shift`) (runs/r30); -65.4 ps at FF before (448 endpoints, TNS -12.5 ns); -65.4 ps flat at FF in `func`, `bist` and `shift`; build E before its ECO -83.7 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
 | Top transitions, revised, routed | at most 320 ps | 3,580 pins over at SS, worst 888.2 ps, and 32 drivers over their capacitance limit, routed and not repaired (runs/r37); 306 pins over at SS with the transport stages after the ECO, worst 629.2 ps (build H6, runs/r33); 73 pins over at SS after the ECO, worst 543.6 ps; build E before its ECO 1,689 pins (runs/r26) | `signoff run`, runs/r28 |
 | Top port registers, revised, routed | within 46.9 ps of the mean clock arrival | 77.8 ps at FF, 76.2 ps at TT and 75.3 ps at SS (382, 380 and 455 of 2,489 over), routed and not repaired (runs/r37); 79.7 ps at FF and 57.4 ps at TT with the transport stages (273 and 187 of 2,489 over), met at SS (build H6, runs/r33); 59.3 ps at FF (209 of 2,489 over), met at SS, with the taps aligned (runs/r30); up to 104.4 ps at SS (1,012 over) before, every clock pin within its slew limit; build E before its ECO 55.3 ps (runs/r26) | `signoff run`, runs/r28 |
-| Top routing, layout and DRC, revised | no marker | on the bank of runs/r36, routed and not repaired: router 0, `routing`, `lvs`, `equiv`, `grid` and `parasitics` pass (runs/r37); with the transport stages (build H6) one short of a signal net to a VDD via stack on M7 left by the ECO's route, which fails `routing` and `lvs`, while `equiv`, `grid` and `parasitics` pass (runs/r33); router 0; `routing`, `lvs`, `equiv`, `grid` pass after the ECO; drc fails M4.W.3 alone, 1,403 markers inside the partitions (the `tool:` row, runs/r28), 0 with the memories' pins drawn on build E (runs/r26) | `signoff run`, `make signoff-drc-memories`, runs/r26, runs/r28 |
+| Top routing, layout and DRC, revised | no marker | on the bank of runs/r36, routed and not repaired: router 0, `routing`, `lvs`, `equiv`, `grid` and `parasitics` pass, drc fails M4.W.3 alone with 1,238 markers on 289 windows (the `tool:` row), `make signoff-drc-memories` not run (runs/r37); with the transport stages (build H6) one short of a signal net to a VDD via stack on M7 left by the ECO's route, which fails `routing` and `lvs`, while `equiv`, `grid` and `parasitics` pass (runs/r33); router 0; `routing`, `lvs`, `equiv`, `grid` pass after the ECO; drc fails M4.W.3 alone, 1,403 markers inside the partitions (the `tool:` row, runs/r28), 0 with the memories' pins drawn on build E (runs/r26) | `signoff run`, `make signoff-drc-memories`, runs/r26, runs/r28 |
 | SLVT share per level | at most 25% | bank 0.4%; top 0.8% of its cells (369 of 45,474) before its ECO (runs/r37); top 9.5% of its cells (4,147 of 43,475) after its ECO, whose sessions swapped 2,099 cells in setup repair and 1,711 after its route (runs/r28) | `make signoff-targets`, runs/r08, runs/r28 |
 | Partition utilization | 53% | **missed**: 54.2% routed by the floorplan target check (cells, taps and macros over the core, without fill and decap), 1.2 points over the target against the check's tolerance of one point, so that check fails on the final bank (runs/r36); 53.7% from sign-off's cell area (4,978 um2) and the macros alone (runs/r34); 52.9% routed before (runs/r08) | `make signoff-targets`, runs/r36, runs/r34, runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
