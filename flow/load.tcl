@@ -80,8 +80,10 @@ proc write_checkpoint {stage} {
 # The flow closes the functional mode; sign-off judges all three. Stages
 # after the clock tree set ::clock_tree_built first, so that the port
 # budgets count from the registers' mean clock arrival. A level that gives
-# signal_wire_layers estimates its signal wires on those layers instead of
-# the kit's average.
+# signal_wire_layers (horizontal, vertical) estimates its signal wires on
+# those layers instead of the kit's average, and one that also gives
+# signal_wire_scale {resistance capacitance} multiplies those layers'
+# figures by it.
 proc read_constraints {{mode func}} {
     global design
     set ::SIGNOFF_MODE $mode
@@ -90,6 +92,30 @@ proc read_constraints {{mode func}} {
     if {[info exists ::signal_wire_layers]} {
         set_wire_rc -signal -layers $::signal_wire_layers
     }
+    if {[info exists ::signal_wire_scale]} {
+        set_scaled_signal_wire_rc $::signal_wire_layers $::signal_wire_scale
+    }
+}
+
+# The estimator gives a layer's figures in ohm/m and F/m; set_wire_rc takes
+# kOhm/um and fF/um.
+proc set_scaled_signal_wire_rc {layers scale} {
+    lassign $layers h_layer v_layer
+    lassign $scale r_scale c_scale
+    set scene [sta::cmd_scene]
+    set tech [ord::get_db_tech]
+    set figures {}
+    foreach layer [list $h_layer $v_layer] {
+        set db_layer [$tech findLayer $layer]
+        lappend figures \
+            [expr {[est::layer_resistance $db_layer $scene] * 1e-9 * $r_scale}] \
+            [expr {[est::layer_capacitance $db_layer $scene] * 1e9 * $c_scale}]
+    }
+    lassign $figures h_res h_cap v_res v_cap
+    set_wire_rc -signal -h_resistance $h_res -h_capacitance $h_cap \
+        -v_resistance $v_res -v_capacitance $v_cap
+    puts [format "Signal wires: %s %.4f kOhm/um %.3f fF/um, %s %.4f kOhm/um %.3f fF/um" \
+        $h_layer $h_res $h_cap $v_layer $v_res $v_cap]
 }
 
 # ----------------------------------------------------------------------------

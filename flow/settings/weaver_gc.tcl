@@ -99,8 +99,15 @@ set port_register_limit  2
 
 # The buses run east on M6 and north on M7, so placement and repair time
 # them on those layers and space their repeaters for them. The kit's
-# average wire has 2.7 times the resistance of M6.
+# average wire has 2.7 times the resistance of M6. Routed and extracted,
+# the nets of run r37's top that this estimate put over 10 fF came out
+# with 1.99 times its resistance and 1.55 times its capacitance (vias,
+# lower layers and detours), and its worst setup slack on that placement
+# read -83.3 ps against -465.3 ps extracted. Scaled by those figures it
+# reads -443.3 ps, so repair before the route and the ECO's estimate of
+# the nets that it changes use the scaled figures.
 set signal_wire_layers {M6 M7}
+set signal_wire_scale  {1.99 1.55}
 
 # Registers, box {x0 y0 x1 y1} in um, fan-in depth. The L2 arbiter sits in
 # the west region, high enough that its grant run to u_bank3 stays inside
