@@ -102,6 +102,76 @@ proc fan_in_cone {seeds depth} {
     return [dict values $cone]
 }
 
+# Registers that synthesis left without a name (re-encoded state machines)
+# match no pattern. Each goes with the guide that holds most of the named
+# registers it drives within depth levels of logic. Unguided, six of the
+# staging unit's stood 260 to 460 um east of it, and its multicast tags
+# read -279.7 ps after placement, on wires scaled as routed.
+proc is_unnamed_register {inst} {
+    global clock_gate
+    set master [$inst getMaster]
+    expr {[regexp {^_[0-9]+_$} [$inst getName]] && [$master isSequential]
+          && [$master findMTerm [lindex $clock_gate 3]] eq "NULL"}
+}
+
+proc driven_registers {inst depth} {
+    set seen [dict create [$inst getName] 1]
+    set front [list $inst]
+    set registers {}
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach source $front {
+            foreach iterm [$source getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach sink [[$iterm getNet] getITerms] {
+                    set load [$sink getInst]
+                    if {![$sink isInputSignal] || [dict exists $seen [$load getName]]} continue
+                    dict set seen [$load getName] 1
+                    set master [$load getMaster]
+                    if {[$master isSequential] || [$master isBlock]} {
+                        lappend registers $load
+                    } else {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $registers
+}
+
+proc matches_any {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Guide index of each unnamed register, -1 where no guide holds most of its loads
+proc unnamed_register_guides {unit_guides depth} {
+    set owners [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_unnamed_register $inst]} continue
+        set loads [lmap load [driven_registers $inst $depth] {
+            expr {[is_unnamed_register $load] ? [continue] : $load}
+        }]
+        set best -1
+        set index 0
+        foreach {patterns box guide_depth} $unit_guides {
+            set held [llength [lmap load $loads { expr {[matches_any $load $patterns] ? 1 : [continue]} }]]
+            if {2 * $held > [llength $loads]} {
+                set best $index
+            }
+            incr index
+        }
+        dict set owners [$inst getName] [list $inst $best]
+    }
+    return $owners
+}
+
 # Inverters and buffers between a guided register and a port go with it,
 # the port buffer included.
 proc port_path {net depth} {
@@ -186,19 +256,29 @@ if {[info exists slice_guide]} {
     }
 }
 
+set unnamed_owners [unnamed_register_guides $unit_guides 12]
+set guide_index 0
 foreach {patterns box depth} $unit_guides {
     set seeds {}
     foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend seeds $inst
-                break
-            }
+        if {[matches_any $inst $patterns]} {
+            lappend seeds $inst
         }
     }
     if {[llength $seeds] == 0} {
         error "unit guide $patterns matches no instance"
     }
+    set unnamed 0
+    foreach {inst owner} [concat {*}[dict values $unnamed_owners]] {
+        if {$owner == $guide_index} {
+            lappend seeds $inst
+            incr unnamed
+        }
+    }
+    if {$unnamed} {
+        puts "unit guide: $unnamed unnamed registers join $box"
+    }
+    incr guide_index
     # A register's clock gate sits with it, so that the gate's enable,
     # which is timed against an early clock, does not cross the die.
     set gates [clock_gates_of $seeds]
