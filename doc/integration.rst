@@ -35,8 +35,8 @@ build that produced it.
 ============ ===================== ============ ====== ===================================
 Level        Outline               Area         Aspect Source
 ============ ===================== ============ ====== ===================================
-weaver_gc    842.4 x 166.32 um     140,108 um2  5.1:1  Floorplan of run r34
-weaver_bank  161.568 x 129.6 um    20,939 um2   1.2:1  Final DEF of the bank (section 2.3)
+weaver_gc    842.4 x 168.48 um     141,928 um2  5.0:1  Floorplan of run r38
+weaver_bank  161.568 x 131.76 um   21,288 um2   1.2:1  Final DEF of the bank (section 2.3)
 ============ ===================== ============ ====== ===================================
 
 The top is the 5:1 strip of the requirements, within the area goal of

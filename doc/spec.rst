@@ -336,7 +336,7 @@ queue entry's life by two cycles (section 15.8).
 9.1 Regions
 -----------
 
-The die is a strip of 842.4 x 166.32 um (5.06:1, 140,108 um2) between the
+The die is a strip of 842.4 x 168.48 um (5.0:1, 141,928 um2) between the
 ray-tracing core row to the north and the L2 slice to the south. The banks
 stand in one row along the south edge and the north band runs the full width
 above them. The regions are given in the following table.
@@ -347,13 +347,13 @@ Region       Place                                 Contents
 North band   Full width, 32.4 um tall              8 port slices under their cores with their
                                                    port registers at the north pins, response
                                                    scheduler, transport stages, bus repeaters
-West region  West end, 83.376 x 129.6 um           Control and BIST near the west pins, clock
+West region  West end, 83.376 x 131.76 um          Control and BIST near the west pins, clock
                                                    gate, reset synchronizers, L2 arbiter, staging
                                                    unit with its two macros stacked at the
                                                    south-west, pins facing east, L2 pins below
-Banks        ``u_bank0`` to ``u_bank3`` in one     161.568 x 129.6 um each, 8.208 um channels, 
+Banks        ``u_bank0`` to ``u_bank3`` in one     161.568 x 131.76 um each, 8.208 um channels,
              row from x = 85.536 um, all R0        pins on the north edge
-East region  East end, 83.808 x 129.6 um           Repeaters and logic of the eastern port slices
+East region  East end, 83.808 x 131.76 um          Repeaters and logic of the eastern port slices
 ============ ===================================== ==============================================
 
 Inside a bank the four data macros stand upright along the south side. The
@@ -370,20 +370,20 @@ Everything that runs east and west inside a bank uses M2 and M4 in the north
 strip above the data macros. A bank 112.3 um tall, sized at 53% from the
 synthesized cells, left a strip of 28 um, and its global route overflowed by
 10,202. The bank is therefore sized for its routed cells, which scan, the
-clock tree and hold repair make 1.40 times the synthesized area, in steps of
-eight rows. Its core is 159.84 x 127.44 um, 46.1% used at the floorplan, and
-its strip is 43.4 um tall. With its margins the partition is 161.568 x
-129.6 um.
+clock tree and hold repair make about 1.48 times the synthesized area, in
+steps of eight rows. Its core is 159.84 x 129.6 um, 45.3% used at the
+floorplan and 53.4% routed, and its strip is 45.6 um tall. With its margins
+the partition is 161.568 x 131.76 um.
 
 9.2 Outline
 -----------
 
 The outline follows from the area goal of 142,000 um2, the 5:1 strip and the
 bank. A 5:1 die within the goal is at most 168.52 um tall. The bank takes
-129.6 um of it and the margins 4.32 um, so the north band could reach
-34.6 um. It is 32.4 um, a whole number of rows (120 of 0.27 um) and of the
+131.76 um of it and the margins 4.32 um, so the north band can be at most
+32.44 um. It is 32.4 um, a whole number of rows (120 of 0.27 um) and of the
 0.432 um grid on which the partitions and their pins stand. The die is then
-166.32 um tall and 842.4 um wide (5.06:1).
+168.48 um tall and 842.4 um wide (5.0:1).
 
 The bank row is 4 x 161.568 um plus 3 channels of 8.208 um, 670.896 um, which
 leaves 167.184 um for the two end regions. The row is centred under the eight
@@ -421,11 +421,11 @@ does not need to sit under a core.
 
 The buses along the strip run on M6, east and west, and reach the bank pins
 and the port slices on M7. M6 has a 64 nm pitch. Over the banks the top owns
-all of it, 2,025 tracks across the 129.6 um, less about 2 tracks for each of
+all of it, 2,058 tracks across the 131.76 um, less about 2 tracks for each of
 the 24 rows of power via stacks from the M8 straps to the banks' M5 pins,
-which leaves about 1,977. The band adds 506 tracks, less its own M6 straps
+which leaves about 2,010. The band adds 506 tracks, less its own M6 straps
 (two of 0.288 um every 10.8 um, about 36 tracks), about 470. By this count
-the banks alone carry about 1,380 of the 1,505 signals at the busiest cut at
+the banks alone carry about 1,400 of the 1,505 signals at the busiest cut at
 the 70% budget of section 15.5, and the band the rest. The global router
 counts fewer M6 tracks over the banks (section 15.5), so the band's M2 and
 M4 still carry part of the buses, and its height is set by the area goal.
@@ -1245,13 +1245,13 @@ Scheduler and BIST               90      Ready, grant and credit masks, BIST bus
 Total                            1,505
 ================================ ======= ==========================================
 
-M6 has a 64 nm pitch, so the 129.6 um over the banks holds 2,025 tracks and
+M6 has a 64 nm pitch, so the 131.76 um over the banks holds 2,058 tracks and
 the 32.4 um north band 506. Each row of power via stacks from M8 to the
 partitions' M5 pins costs about 2 tracks, and the 24 rows over the banks take
 about 48. The band's own M6 straps take about 36. The budget is 70% of the
-remaining 2,447 tracks, about 1,713, against 1,505 signals (review finding
+remaining 2,480 tracks, about 1,736, against 1,505 signals (review finding
 R9). The global router counts less. Its congestion report gives M6 over the
-banks 4 tracks per 0.57 um cell, about 909 across the bank height, and the
+banks 4 tracks per 0.57 um cell, about 925 across the bank height, and the
 first global route on this outline overflowed (run r13). The north band
 cannot grow within the area goal (section 9.2).
 
@@ -1275,14 +1275,16 @@ the band and the upper 45% of M6 over the banks.
 A bank holds about 25,000 cells and the top about 17,000 of its own, about
 117,000 in all. Utilization is the cell and macro area over the partition
 area, as the placer reports it, and the target is 53%. A bank core of
-159.84 x 127.44 um (20,370 um2) at 53% holds 10,796 um2. Its macros take
+159.84 x 129.6 um (20,715 um2) at 53% holds 10,979 um2. Its macros take
 5,970 um2 (4 x 16.72 x 84 um and 4 x 14.63 x 6 um), which leaves about
-4,830 um2 for the routed cells, 0.19 um2 each on average for 25,000 cells.
+5,000 um2 for the routed cells, 0.20 um2 each on average for 25,000 cells.
 About 6,400 of them are scan flops of 0.36 um2 at a queue depth of 6, and a
 NAND2 takes 0.06 um2. The target is
-held on the routed bank. Scan, the clock tree and hold repair add 40% to the
-synthesized cell area, so the floorplan is sized for 53% with the cells
-grown by 1.40, and the bank reads about 45% when it is placed.
+held on the routed bank. Scan, the clock tree and hold repair, whose hold
+cells on scan inputs alone take about 0.7 points, add about 48% to the
+synthesized cell area. The floorplan is sized for 53% with the cells grown
+by 1.45, which rounds up to the same step of eight rows, and the bank reads
+about 45% when it is placed.
 
 15.7 Threshold voltage
 ----------------------
