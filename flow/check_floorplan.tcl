@@ -32,7 +32,7 @@ proc um {value} {
 # settings, so that a changed setting is caught.
 set partition_utilization 0.53
 set utilization_tolerance 0.01
-set routed_cell_growth    1.48
+set routed_cell_growth    1.44
 set max_channel           12.0
 set max_chain_length      800
 set partition_chains      10
@@ -51,7 +51,8 @@ set core [$block getCoreArea]
 
 # Cells, taps and macros over the core area. The target holds for the
 # routed partition, so before scan the cells count with the growth that
-# scan, the clock tree and hold repair bring (1.48 in run r36).
+# scan, the clock tree and hold repair bring over the placed cells (1.44 in
+# run r38).
 set growth [expr {[string match {[23]_[12]*} $::env(FLOW_STAGE)] ? $routed_cell_growth : 1.0}]
 set occupied 0.0
 foreach inst [$block getInsts] {
