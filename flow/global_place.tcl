@@ -102,11 +102,12 @@ proc fan_in_cone {seeds depth} {
     return [dict values $cone]
 }
 
-# Registers that synthesis left without a name (re-encoded state machines)
+# Registers that synthesis leaves without a hierarchical name (_NNNNN_)
 # match no pattern. Each goes with the guide that holds most of the named
-# registers it drives within depth levels of logic. Unguided, six of the
-# staging unit's stood 260 to 460 um east of it, and its multicast tags
-# read -279.7 ps after placement, on wires scaled as routed.
+# registers it drives within depth levels of logic. Unguided, seven of the
+# staging unit's stood at x = 339 to 540 um, east of its boxes at 38 to
+# 83 um, and its multicast tags read -279.7 ps after placement, on wires
+# scaled as routed (run r38).
 proc is_unnamed_register {inst} {
     global clock_gate
     set master [$inst getMaster]

@@ -155,6 +155,13 @@ r37   weaver_gc    d7167a5      sign-off, no   -465.3    -70.9     -76.3     \- 
                                 ECO
 r37   weaver_gc    d7167a5      ECO route,     \-        \-        +8.0 FF   1,559    \-      \-
                                 stopped
+r38   weaver_bank  d7167a5      sign-off run,  +1.5      0.0       +1.0      0        0       4,997 um2
+                                ECO
+r38   weaver_gc    d7167a5      placed,        -284.3    -1.13     +5.8      \-       \-      7,610 um2
+                                scaled wires
+r38   weaver_gc    d7167a5      clock tree,    -274.4    -3.31     +5.7 FF   \-       \-      8,775 um2
+                                scaled wires
+r38   weaver_gc    d7167a5      global route   -220.7    -6.64     -26.1     964      \-      8,982 um2
 ===== ============ ============ ============== ========= ========= ========= ======== ======= ==========
 
 2 Records
@@ -197,3 +204,4 @@ r37   weaver_gc    d7167a5      ECO route,     \-        \-        +8.0 FF   1,5
 - r35_top_victim_route.rst: the top on the bank's final views routed with no violation in 15 passes, 220 to 255 ps slower extracted than at global route, the ECO's setup session stopped by a held hold cell and mended, the ECO's route stopped unconverged at the session's end
 - r36_rebuild_incremental.rst: both levels rebuilt on a new machine with the figures of run r34, the bank signed off on the testbench with the victim step's cases for each way, the top at global route again, the ECO's route made incremental after a trial on the bank at half the processor time
 - r37_top_routed_final.rst: the top on the bank of run r36 routed with no violation, made final from its route without the ECO and judged by sign-off (gatesim passing, slack, clocks and electrical open), the ECO's incremental route at the top stopped in its first pass, the top's three control-logic mutant survivors worked through
+- r38_bank_outline_wire_scale.rst: the bank sized for its routed cells (53.4%) and signed off again, the top's signal wire estimate scaled to its extracted wires (-83.3 to -440.7 ps against -465.3 ps routed), unnamed registers given to their units' guides, the top to global route on the new bank (964 overflow)

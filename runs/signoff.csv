@@ -8,18 +8,18 @@ weaver_bank,bench_victim_one_ahead_offset_core0,5
 weaver_bank,bench_victim_one_ahead_offset_core6,4
 weaver_bank,bench_workload_window_end_ns,5439
 weaver_bank,bench_workload_window_start_ns,1687
-weaver_bank,cell_area_um2,4978.14
-weaver_bank,core_area_um2,20370
-weaver_bank,die_area_um2,20939.2
+weaver_bank,cell_area_um2,4997.24
+weaver_bank,core_area_um2,20715.3
+weaver_bank,die_area_um2,21288.2
 weaver_bank,excepted_endpoints,0
 weaver_bank,exceptions,4
-weaver_bank,hold_slack_ns,0.000994
+weaver_bank,hold_slack_ns,0.001039
 weaver_bank,period_ns,0.938
-weaver_bank,power_mw,53.9691
-weaver_bank,setup_slack_ns,0.004823
+weaver_bank,power_mw,53.9869
+weaver_bank,setup_slack_ns,0.001461
 weaver_bank,synth_cells,22890
 weaver_bank,timed_endpoints,41802
-weaver_bank,wire_length_um,269857
+weaver_bank,wire_length_um,273306
 weaver_gc,bench_bist_cycles,5204
 weaver_gc,bench_conflict_lines_per_kcycle,933
 weaver_gc,bench_cycles,5734

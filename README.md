@@ -7,18 +7,17 @@ waiting core. It is built in ASAP7 at 1,066 MHz as four placed copies of the
 bank partition `weaver_bank` and the top level `weaver_gc`, with memory BIST
 over its 34 SRAM macros and full scan. The design is **not signed off**. The
 bank partition is signed off again (SIGNOFF PASS, 28 checks, with
-`--record`, runs/r36) on the RTL of `d7167a5`, in which a fill chooses its
+`--record`, runs/r38) on the RTL of `d7167a5`, in which a fill chooses its
 victim at T with the state of both operations ahead of it, and on the
 testbench of `eb6bf00`, which tests that choice on a hit one ahead on each
-way, the invalid way and a parity clear: setup +4.8 ps at SS and hold
-+1.0 ps at FF, workload 986 and conflicts 873 lines per 1,000 cycles. It
-was rebuilt from an empty folder twice with the same figures at every
-stage (runs/r34, runs/r36), 161.568 x 129.6 um now that its
-synthesized area is smaller, and its scripted ECO puts hold cells on
+way, the invalid way and a parity clear: setup +1.5 ps at SS and hold
++1.0 ps at FF, workload 986 and conflicts 873 lines per 1,000 cycles. Its
+core is sized for its routed cells, which scan, the clock tree and the
+ECO's hold cells make about 1.48 times the synthesized area, so the
+partition is 161.568 x 131.76 um and the floorplan target check reads
+53.4% on the final bank (runs/r38). Its scripted ECO puts hold cells on
 close scan inputs, repeats long nets of few loads and takes faster clock
-buffers for late port registers (runs/r34). The project's floorplan
-target check fails on the final bank, whose utilization is 54.2% against
-53% within one point (runs/r36). The top has been revised (transport derivation, registered `ctrl_phase`,
+buffers for late port registers (runs/r34). The top has been revised (transport derivation, registered `ctrl_phase`,
 reset tree, request limit, a 5:1 strip, a designed clock tree, buses built
 as chains along the strip). On the RTL of `0ed6753` the top's detailed
 route ended with no violation after 13 passes, and the scripted ECO
@@ -70,7 +69,17 @@ power, IR and 18 checks in all, while setup (-465.3 ps at SS), hold
 (50 chains) and reset checks pass, and its clock skew across both levels
 (258.1 ps) fails. Its ECO reached +8.0 ps of hold at FF before its route,
 whose incremental mode started from 1,559 overflow on the kept wires and
-was stopped in its first pass (runs/r37).
+was stopped in its first pass (runs/r37). The placement estimate of the
+top's signal wires read that routed top at -83.3 ps against -465.3 ps
+extracted: its long nets route with about twice the resistance and 1.5
+times the capacitance of the M6 and M7 estimate. Scaled by those ratios,
+the estimate reads -440.7 ps, and placement, the clock tree stage and the
+ECO now use it at the top. Registers that synthesis leaves unnamed join
+the guide of the unit that they drive, since seven of the staging unit's
+had stood 260 to 460 um east of it. On the bank of runs/r38, so sized,
+the top now reads -274.4 ps after its clock tree with TNS -3.3 ns, where
+the unscaled estimate had read -32.7 ps, and its worst paths are the
+staging unit's waiter pick and its reset registers (runs/r38).
 
 ![Routed top level before its ECO, M6 and M7](runs/weaver_gc_routed_r37.png)
 
@@ -86,14 +95,14 @@ the following table. Each figure names the run or commit that produced it.
 | BIST of all 34 macros | at most 8,000 cycles | 5,228 cycles with the BIST stages (commit `5fc7b58`, and the bank's sign-off bench of runs/r34 and runs/r36), 5,204 without them (runs/r10) | bench `+test=bist` |
 | BIST on the netlists | passes, planted faults named by macro and address | 5,204 cycles before the BIST stages, tag, data and staging faults named, on the ECO'd top's final netlist of runs/r28 with the final bank netlists (runs/r30); on the routed top's netlist before its ECO (runs/r26) | `make exit-bist`, runs/r26, runs/r30 |
 | Throughput under bank conflicts | reported | 873 at the bank's sign-off (runs/r34, runs/r36); 856 to 911 lines per 1,000 cycles over 12 seeds on `e3f7240`; 860 to 919 over 12 seeds with the transport stages (commit `4ba26ce`), 851 to 908 without them (commit `531a39b`); 871 to 932 at commit 1105639 | bench `+test=random`, runs/r29 |
-| Bank setup at SS, routed, extracted | met in every mode | +4.8 ps in `func` and `bist` on the bank with the fill victim at T (runs/r34, runs/r36); +2.5 ps in `func` and `bist`, +5.7 ns in `shift` before it | `signoff run`, runs/r34, runs/r08, runs/r16 |
-| Bank hold, routed, extracted | met in every mode | +1.0 ps at FF on the bank with the fill victim at T (runs/r34, runs/r36); +1.4 ps at FF, +7.7 ps at SS and TT before it | `signoff run`, runs/r34, runs/r08, runs/r16 |
-| Bank routing and DRC | no marker | 0 router markers after the ECO's route, 0 DRC markers judged, on 45 of 221 windows (runs/r34, runs/r36); 0 and 0 before (runs/r08) | `signoff run`, runs/r34, runs/r08 |
-| Bank static IR drop | at most 0.5% | 0.33% on VDD and 0.35% on VSS in `func` (runs/r34, runs/r36); 0.35% in `func` and in `bist` before (runs/r08); SRAM power an estimate | `signoff run`, `make signoff-ir`, runs/r34, runs/r08 |
+| Bank setup at SS, routed, extracted | met in every mode | +1.5 ps in `func` and `bist` on the bank sized for its routed cells (runs/r38); +4.8 ps in `func` and `bist` on the bank with the fill victim at T (runs/r34, runs/r36); +2.5 ps in `func` and `bist`, +5.7 ns in `shift` before it | `signoff run`, runs/r34, runs/r08, runs/r16 |
+| Bank hold, routed, extracted | met in every mode | +1.0 ps at FF on the bank sized for its routed cells (runs/r38) and on the bank with the fill victim at T (runs/r34, runs/r36); +1.4 ps at FF, +7.7 ps at SS and TT before it | `signoff run`, runs/r34, runs/r08, runs/r16 |
+| Bank routing and DRC | no marker | 0 router markers after the ECO's route, 0 DRC markers judged, on 48 of 238 windows (runs/r38), on 45 of 221 windows (runs/r34, runs/r36); 0 and 0 before (runs/r08) | `signoff run`, runs/r34, runs/r08 |
+| Bank static IR drop | at most 0.5% | 0.35% (2.43 mV, the worse rail) in `func` (runs/r38); 0.33% on VDD and 0.35% on VSS in `func` (runs/r34, runs/r36); 0.35% in `func` and in `bist` before (runs/r08); SRAM power an estimate | `signoff run`, `make signoff-ir`, runs/r34, runs/r08 |
 | Top setup at SS, routed, extracted (first pass) | met in every mode | -235.4 ps in `func` and `bist` (1,795 endpoints); -307.7 ps flat across both levels | `signoff run`, `make signoff-flat`, runs/r08 |
 | Top hold, routed, extracted (first pass) | met in every mode | -100.9 ps at FF (1,115 endpoints), -48.6 ps at SS; -82.7 ps flat at FF | `signoff run`, runs/r08 |
 | Top routing and DRC (first pass) | no marker | 0 router markers; 54,473 M5.AUX.3 and 1,408 M4.W.3 DRC markers | `signoff run`, runs/r08 |
-| Die | 5:1 strip, at most 142,000 um2 | 842.4 x 166.32 um (5.06:1), 140,108 um2, on the bank of runs/r34, 161.568 x 129.6 um; 842.4 x 168.48 um (5.0:1), 141,928 um2 on the earlier bank, 131.76 um tall | runs/r34, runs/r13, runs/r16 |
+| Die | 5:1 strip, at most 142,000 um2 | 842.4 x 168.48 um (5.0:1), 141,928 um2, on the bank of runs/r38, 161.568 x 131.76 um, as on the bank before the fill victim change; 842.4 x 166.32 um on the bank of runs/r34, 129.6 um tall | runs/r38, runs/r34, runs/r13 |
 | Top setup at SS, revised RTL and strip, routed | met in every mode | -465.3 ps in `func` and `bist` on the bank of runs/r36, routed and not repaired (983 of 18,156 endpoints, TNS -70.9 ns), -166.9 ps at TT (runs/r37); -233.6 ps in `func` and `bist` with the transport stages after the ECO and its tap alignment (402 of 17,200 endpoints, TNS -25.5 ns), -40.7 ps at TT, on `80b7c04` (build H6, runs/r33); -231.5 ps in `func` and `bist` with the clock taps aligned after the ECO's route (198 of 15,049 endpoints, TNS -9.6 ns), -14.4 ps at FF, on `0ed6753` (runs/r30); -348.4 ps before that alignment (434 endpoints, TNS -19.5 ns); -231.5 ps flat across both levels with the taps aligned (runs/r30); -348.4 ps flat across both levels; build E on `52e65ec` before its ECO -357.1 ps (runs/r26) | `signoff run`, `make signoff-flat`, runs/r28 |
 | Top global route | reported | on the rebuilt bank with the BIST, fill-write and idle stages 379 overflow as committed on its final views, -244.9 ps (build T3), 358 on its first views and 9,089 with the fill-write stages over their banks' fill pins (builds T1 and T2, runs/r34); with the BIST, fill-write and idle stages 271, 5,213 and 345 overflow under three placements (builds H7b to H7d, runs/r33); with the transport stages 20 overflow, 2.05 million um, on `69aa8ce` (build H6, runs/r32); 59 on `d483a32` (build H2), against 9,966 on `9bf47d0` (runs/r31); 3 overflow on `0ed6753` and on `52e65ec` with the band padded at every legalization (runs/r26), 8 in the ECO's route (runs/r28); 17 at commit `33c24f1` (runs/r24) | runs/r26, runs/r28 |
 | Top detailed route | no violation | on the bank of runs/r36 0 violations after 15 passes in 3 hours 26 minutes at 12 threads, the passes of runs/r35, and the ECO's incremental route stopped at 30% of its first pass with 38,303 violations (runs/r37); with the transport stages 0 violations after 10 passes in 58 minutes at 14 threads (build H6, runs/r33), and one short left after the 30 passes of the ECO's route, routed again by the final stage (runs/r33); with the transport stages 0 violations after 10 passes, 1 hour 48 minutes at 14 threads (build H4, runs/r32); 0 violations after 13 passes, 1 hour 26 minutes at 12 threads, on `0ed6753`, and 0 after 10 passes in the ECO's route (2 hours 13 minutes with its global route); 30 after 21 passes, stalled, at commit `a00712d` (runs/r24) | runs/r28 |
@@ -101,15 +110,15 @@ the following table. Each figure names the run or commit that produced it.
 | Top transitions, revised, routed | at most 320 ps | 3,580 pins over at SS, worst 888.2 ps, and 32 drivers over their capacitance limit, routed and not repaired (runs/r37); 306 pins over at SS with the transport stages after the ECO, worst 629.2 ps (build H6, runs/r33); 73 pins over at SS after the ECO, worst 543.6 ps; build E before its ECO 1,689 pins (runs/r26) | `signoff run`, runs/r28 |
 | Top port registers, revised, routed | within 46.9 ps of the mean clock arrival | 77.8 ps at FF, 76.2 ps at TT and 75.3 ps at SS (382, 380 and 455 of 2,489 over), routed and not repaired (runs/r37); 79.7 ps at FF and 57.4 ps at TT with the transport stages (273 and 187 of 2,489 over), met at SS (build H6, runs/r33); 59.3 ps at FF (209 of 2,489 over), met at SS, with the taps aligned (runs/r30); up to 104.4 ps at SS (1,012 over) before, every clock pin within its slew limit; build E before its ECO 55.3 ps (runs/r26) | `signoff run`, runs/r28 |
 | Top routing, layout and DRC, revised | no marker | on the bank of runs/r36, routed and not repaired: router 0, `routing`, `lvs`, `equiv`, `grid` and `parasitics` pass, drc fails M4.W.3 alone with 1,238 markers on 289 windows (the `tool:` row), `make signoff-drc-memories` not run (runs/r37); with the transport stages (build H6) one short of a signal net to a VDD via stack on M7 left by the ECO's route, which fails `routing` and `lvs`, while `equiv`, `grid` and `parasitics` pass (runs/r33); router 0; `routing`, `lvs`, `equiv`, `grid` pass after the ECO; drc fails M4.W.3 alone, 1,403 markers inside the partitions (the `tool:` row, runs/r28), 0 with the memories' pins drawn on build E (runs/r26) | `signoff run`, `make signoff-drc-memories`, runs/r26, runs/r28 |
-| SLVT share per level | at most 25% | bank 0.4%; top 0.8% of its cells (369 of 45,474) before its ECO (runs/r37); top 9.5% of its cells (4,147 of 43,475) after its ECO, whose sessions swapped 2,099 cells in setup repair and 1,711 after its route (runs/r28) | `make signoff-targets`, runs/r08, runs/r28 |
-| Partition utilization | 53% | **missed**: 54.2% routed by the floorplan target check (cells, taps and macros over the core, without fill and decap), 1.2 points over the target against the check's tolerance of one point, so that check fails on the final bank (runs/r36); 53.7% from sign-off's cell area (4,978 um2) and the macros alone (runs/r34); 52.9% routed before (runs/r08) | `make signoff-targets`, runs/r36, runs/r34, runs/r08 |
+| SLVT share per level | at most 25% | bank 0.2% of its cells (63 of 32,764, runs/r38); top 0.8% of its cells (369 of 45,474) before its ECO (runs/r37); top 9.5% of its cells (4,147 of 43,475) after its ECO, whose sessions swapped 2,099 cells in setup repair and 1,711 after its route (runs/r28) | `make signoff-targets`, runs/r08, runs/r28 |
+| Partition utilization | 53% | 53.4% routed by the floorplan target check (cells, taps and macros over the core, without fill and decap) on the bank sized for its routed cells (runs/r38); 54.2% on the bank of runs/r36, one step of eight rows lower, where that check failed (runs/r36); 53.7% from sign-off's cell area (4,978 um2) and the macros alone (runs/r34); 52.9% routed before (runs/r08) | `make signoff-targets`, runs/r38, runs/r36, runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
 | Scan chains | at most 800 flops | bank 10 of 638 or 639, whose shift simulation passes through all 10 chains (6,379 flops) on the bank's final netlist (runs/r36); top 50 chains, whose shift simulation passes through all 33,320 flops on the final netlist of the top before its ECO (runs/r37); top 8 of up to 782; shift simulation passes through all 48 chains (31,779 flops) on the ECO'd top (runs/r28); with the transport stages the top has 10 chains of 732 or 733 (runs/r31, placed only), and with the BIST, fill and idle stages its 7,804 synthesized flops (`e3f7240`) make about 780 a chain | `make signoff-scan`, runs/r28, runs/r31, runs/r36 |
 | Clock skew | at most 80 ps between registers at SS across both levels | 258.1 ps flat on the top on the bank of runs/r36, routed and not repaired (insertion 829.5 to 1,087.5 ps at SS, each bank's registers over 93.9 ps, runs/r37); 148.6 ps flat on the ECO'd top with its taps aligned (insertion 816.0 to 964.6 ps at SS, runs/r30); 243.2 ps before (insertion 780.4 to 1,023.6 ps, banks 2 and 3 about 120 ps later than banks 0 and 1), banks alone 73.9 ps; build E before its ECO 199.6 ps (runs/r26); 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r28, runs/r30 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 22,890 synthesized with the fill victim at T (runs/r34), bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) on the first pass (runs/r08), 24,509 synthesized and 43,475 after its ECO on `0ed6753` (runs/r28); 26,868 synthesized with the transport stages on `cf71fc6` (runs/r29), 27,621 with the BIST, fill and idle stages on `e3f7240` (`make synth-top`) | runs/r08, runs/r28, runs/r29 |
 | Line and branch coverage | at least 90% | lines 99.8%, branches 99.4% with the transport stages (99.7% and 99.4% on `0ed6753`); the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `4ba26ce`, runs/r29 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35%; top on the bank of runs/r36 before its ECO 1.19% on VDD and 1.31% on VSS at 270.1 mW (runs/r37); top with the transport stages after its ECO 1.11% on VDD and 1.14% on VSS at 270.1 mW (build H6, runs/r33); top after its ECO 1.24% in `func` at 265.3 mW (runs/r28); build E before its ECO 0.93% and 0.87% in `bist` at 240.9 mW (runs/r26); SRAM power an estimate | `signoff run`, runs/r26, runs/r28 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, with `--record` on the RTL of `d7167a5` and the testbench of `eb6bf00` (runs/r36), and on the testbench before the victim step's cases for each way (runs/r34), after two runs that failed slack, clocks and electrical on the way (runs/r34); top on the bank of runs/r36, routed and not repaired, judged in four runs: after the final stage SIGNOFF FAIL with 18 checks passed, among them routing, LVS, equivalence, power and IR, `gatesim` passing every bench run and failing only on its pending row, which was removed, `goals` judged in two parts, slack, clocks and electrical open; design, bench, coverage, size and mutants (26 of 30, 17 of 20 in control logic) passing on the RTL (runs/r37); SIGNOFF PASS at `6f569d8` before the fill victim change (runs/r31); at `bea924a` before the transport stages (runs/r26); top with the transport stages after its ECO (build H6): SIGNOFF FAIL without drc, mutants and record, 21 checks passed, `gatesim` failing on the workload (979), `routing` and `lvs` on the one short, slack, clocks and electrical open (runs/r33); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, runs/r34, `signoff/pending` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks, with `--record` on the RTL of `d7167a5` and the testbench of `eb6bf00`, sized for its routed cells (runs/r38), and before on the bank one step lower (runs/r36), and on the testbench before the victim step's cases for each way (runs/r34), after two runs that failed slack, clocks and electrical on the way (runs/r34); top on the bank of runs/r36, routed and not repaired, judged in four runs: after the final stage SIGNOFF FAIL with 18 checks passed, among them routing, LVS, equivalence, power and IR, `gatesim` passing every bench run and failing only on its pending row, which was removed, `goals` judged in two parts, slack, clocks and electrical open; design, bench, coverage, size and mutants (26 of 30, 17 of 20 in control logic) passing on the RTL (runs/r37); SIGNOFF PASS at `6f569d8` before the fill victim change (runs/r31); at `bea924a` before the transport stages (runs/r26); top with the transport stages after its ECO (build H6): SIGNOFF FAIL without drc, mutants and record, 21 checks passed, `gatesim` failing on the workload (979), `routing` and `lvs` on the one short, slack, clocks and electrical open (runs/r33); top after its ECO: SIGNOFF PARTIAL without drc, mutants and record, 24 checks passed, slack, clocks and electrical open, drc alone open on M4.W.3 (runs/r28), and the same 24 with the clock taps aligned (runs/r30); mutants 26 of 30 passing on the RTL with the transport stages after a new step of the latency run (runs/r31), 26 of 30 before them (runs/r27); first pass SIGNOFF FAIL, 23 checks passed (runs/r08) | runs/r08, runs/r22, runs/r26, runs/r28, runs/r30, runs/r31, runs/r34, `signoff/pending` |
 
 Figures resting on the SRAMs' typical-only timing views and on their stated
 power are estimates.
@@ -240,7 +249,7 @@ survivors over all modules change no outcome that the specification
 fixes (runs/r25) and the three in control logic are equivalent at the
 ports, by reasoning for two of them and by a simulated copy for the third
 (runs/r37); the bank partition from synthesis to
-GDS, signed off with SIGNOFF PASS (28 checks, runs/r16, runs/r22, and on the fill victim change, runs/r34); the 5:1 strip, 842.4 x 166.32 um on the rebuilt bank,
+GDS, signed off with SIGNOFF PASS (28 checks, runs/r16, runs/r22, on the fill victim change, runs/r34, and sized for its routed cells at 53.4%, runs/r38); the 5:1 strip, 842.4 x 168.48 um,
 within the area goal; the designed top clock tree; the cause of both top
 DRC rules of runs/r08 (runs/r11); `make handoff` for both levels, which
 wrote every view of the bank and of the ECO'd top of runs/r28 (runs/r30);
@@ -249,7 +258,14 @@ naming every planted fault (runs/r30).
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The top on the bank of runs/r36 is routed with no violation and made
+- The top on the bank of runs/r38 has reached global route on scaled
+  wire estimates (runs/r38); its detailed route, ECO and sign-off have not
+  run. Its worst paths before the route are the staging unit's waiter
+  pick, a chain of about 40 gates, and its reset registers' long wires.
+  The bank's repair at global route builds a chain of 22 BUFx24 from the
+  `scan_en` port, which that stage's report reads at -1,731.2 ps; the
+  routed bank and its sign-off do not show it (runs/r38).
+- The top on the bank of runs/r36 was routed with no violation and made
   final from that route without its ECO, and judged there (runs/r37):
   setup -465.3 ps at SS, hold -76.3 ps at SS and -65.2 ps at FF, 3,580
   pins over the transition limit, port registers up to 77.8 ps from the
@@ -257,17 +273,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   ECO reached -97.5 ps of setup and +8.0 ps of hold at FF on estimated
   wires, and its incremental route started from 1,559 overflow on the kept
   wires and 38,303 violations at 30% of its first pass, where it was
-  stopped. Whether that route converges, or the full route of runs/r35
-  is needed, is open. `make exit-bist` and `make handoff` have not run on
-  the new bank at the top. That bank is 2.16 um lower than before, so the
-  top's die is 166.32 um tall and its bump points were written again
-  (`make bumps`). The top figures in the item below rest on the earlier
-  bank. The bank's ECO routes 2,467 hold cells on scan inputs, and its
+  stopped. `make exit-bist` and `make handoff` have not run on the bank
+  of runs/r36 or of runs/r38 at the top. The bank's ECO routes 2,467 hold cells on scan inputs, and its
   route took 30 to 34 minutes against about 10 without them (runs/r34).
-- The final bank's utilization is 54.2% by the floorplan target check,
-  over the 53% target by more than the check's one point, and that check
-  fails on it (runs/r36). The ECO's hold cells on scan inputs alone take
-  0.7 points (runs/r34).
 - The top with the transport stages (RTL of `80b7c04`, build H6) is
   routed, repaired by its scripted ECO, routed again and its taps aligned
   again (runs/r33). Guides that spread their cells evenly and bus drivers
