@@ -73,7 +73,12 @@ with no violation after 8 passes (10,992, 1,583, 1,210, 68, 13, 11, 11 and
 
 The floorplan target check passes on the final bank: utilization 53.4%
 (target 53% within one point), SLVT 63 of 32,764 cells (0.2%), die
-161.568 x 131.76 um, 21,288 um2 against 21,500 um2.
+161.568 x 131.76 um, 21,288 um2 against 21,500 um2. On the final bank
+netlist the project's scan shift simulation passes through all 10 chains
+(6,379 flops, longest 638) and the four-state reset check passes on its 9
+control outputs (``scripts/scan_shift.py`` and ``scripts/reset_x.py`` at
+the bank level; the top level of both checks was not run, since the top has
+no final netlist on this bank).
 
 3 Bank sign-off
 ===============
@@ -212,3 +217,7 @@ The repair on scaled wires added 4,561 cells against build T3 (cell area
   ``scan_en`` port. The route stage's report reads it at -1,731.2 ps, and
   sign-off passes on the final bank.
 - ``make exit-bist`` and ``make handoff`` have not run on this bank.
+- In the north band at x = 330 to 410 um, where the global route
+  overflows most, the placed top holds 779 bus chain buffers, 500 wire
+  repeaters, 516 placement buffers and 1,626 cells of unnamed logic
+  (``3_2_place``). No placement against that overflow was tried.

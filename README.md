@@ -113,7 +113,7 @@ the following table. Each figure names the run or commit that produced it.
 | SLVT share per level | at most 25% | bank 0.2% of its cells (63 of 32,764, runs/r38); top 0.8% of its cells (369 of 45,474) before its ECO (runs/r37); top 9.5% of its cells (4,147 of 43,475) after its ECO, whose sessions swapped 2,099 cells in setup repair and 1,711 after its route (runs/r28) | `make signoff-targets`, runs/r08, runs/r28 |
 | Partition utilization | 53% | 53.4% routed by the floorplan target check (cells, taps and macros over the core, without fill and decap) on the bank sized for its routed cells (runs/r38); 54.2% on the bank of runs/r36, one step of eight rows lower, where that check failed (runs/r36); 53.7% from sign-off's cell area (4,978 um2) and the macros alone (runs/r34); 52.9% routed before (runs/r08) | `make signoff-targets`, runs/r38, runs/r36, runs/r08 |
 | Channels between partitions | at most 12 um | 8.2 um | `make signoff-targets`, runs/r08 |
-| Scan chains | at most 800 flops | bank 10 of 638 or 639, whose shift simulation passes through all 10 chains (6,379 flops) on the bank's final netlist (runs/r36); top 50 chains, whose shift simulation passes through all 33,320 flops on the final netlist of the top before its ECO (runs/r37); top 8 of up to 782; shift simulation passes through all 48 chains (31,779 flops) on the ECO'd top (runs/r28); with the transport stages the top has 10 chains of 732 or 733 (runs/r31, placed only), and with the BIST, fill and idle stages its 7,804 synthesized flops (`e3f7240`) make about 780 a chain | `make signoff-scan`, runs/r28, runs/r31, runs/r36 |
+| Scan chains | at most 800 flops | bank 10 of 638 or 639, whose shift simulation passes through all 10 chains (6,379 flops) on the bank's final netlist (runs/r36, runs/r38); top 50 chains, whose shift simulation passes through all 33,320 flops on the final netlist of the top before its ECO (runs/r37); top 8 of up to 782; shift simulation passes through all 48 chains (31,779 flops) on the ECO'd top (runs/r28); with the transport stages the top has 10 chains of 732 or 733 (runs/r31, placed only), and with the BIST, fill and idle stages its 7,804 synthesized flops (`e3f7240`) make about 780 a chain | `make signoff-scan`, runs/r28, runs/r31, runs/r36 |
 | Clock skew | at most 80 ps between registers at SS across both levels | 258.1 ps flat on the top on the bank of runs/r36, routed and not repaired (insertion 829.5 to 1,087.5 ps at SS, each bank's registers over 93.9 ps, runs/r37); 148.6 ps flat on the ECO'd top with its taps aligned (insertion 816.0 to 964.6 ps at SS, runs/r30); 243.2 ps before (insertion 780.4 to 1,023.6 ps, banks 2 and 3 about 120 ps later than banks 0 and 1), banks alone 73.9 ps; build E before its ECO 199.6 ps (runs/r26); 370.9 ps on the first pass (runs/r08) | `make signoff-skew`, runs/r28, runs/r30 |
 | Cells | ceilings 50,000 (bank) and 34,000 (top), locked at twice the estimates of about 25,000 and 17,000 | bank 22,890 synthesized with the fill victim at T (runs/r34), bank 23,356 synthesized, 30,748 routed; top 25,695 synthesized, 43,478 routed (without fill) on the first pass (runs/r08), 24,509 synthesized and 43,475 after its ECO on `0ed6753` (runs/r28); 26,868 synthesized with the transport stages on `cf71fc6` (runs/r29), 27,621 with the BIST, fill and idle stages on `e3f7240` (`make synth-top`) | runs/r08, runs/r28, runs/r29 |
 | Line and branch coverage | at least 90% | lines 99.8%, branches 99.4% with the transport stages (99.7% and 99.4% on `0ed6753`); the line figure counts the withdraw branch, which the reset copies reach once at power-on and no traffic reaches | `make coverage` on `4ba26ce`, runs/r29 |
