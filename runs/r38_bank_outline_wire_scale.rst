@@ -165,7 +165,9 @@ paths.
 6 The top to global route
 =========================
 
-The top's die is 842.4 x 168.48 um (5.0:1, 141,928 um2) on the new bank.
+The top's die is 842.4 x 168.48 um (5.0:1, 141,928 um2) on the new bank,
+and the flow's floorplan check passes on the placed top (area, aspect,
+8.208 um channels, pin edges, layers; scan not yet inserted there).
 Seven unnamed registers joined the staging unit's guide and one each of the
 eight slice guides. On scaled wires:
 
