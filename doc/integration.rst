@@ -457,10 +457,11 @@ Liberty figures through them are estimates.
 
 The block is not signed off. The partition passes its sign-off run on the
 RTL of ``d7167a5``, whose fill chooses its victim at T, and the testbench
-of ``eb6bf00``, with every check and ``--record`` (run r36). The top on
-that partition was routed in detail with no violation (runs r35 and
-r37), made final from that route without its ECO and judged there (run
-r37). Its ECO's route has not converged. The top on the RTL of
+of ``eb6bf00``, with every check and ``--record`` (run r38). On that
+partition the top has reached global route (run r38). The last top made
+final, from its detailed route without its ECO, stands on the partition
+of run r36, one eight-row step lower, and was built at ``3b982c0`` (run
+r37); its ECO's route has not converged. The top on the RTL of
 ``0ed6753`` was routed with no router violation, repaired by its scripted
 ECO, routed again, its clock taps aligned again and judged (runs r28 and
 r30). The RTL with the transport stages (``80b7c04``) is routed, repaired

@@ -81,7 +81,7 @@ the top now reads -274.4 ps after its clock tree with TNS -3.3 ns, where
 the unscaled estimate had read -32.7 ps, and its worst paths are the
 staging unit's waiter pick and its reset registers (runs/r38).
 
-![Routed top level before its ECO, M6 and M7](runs/weaver_gc_routed_r37.png)
+![Routed top level before its ECO on the bank of runs/r36, built at 3b982c0, M6 and M7](runs/weaver_gc_routed_r37.png)
 
 ## Targets and results
 
@@ -265,8 +265,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   The bank's repair at global route builds a chain of 22 BUFx24 from the
   `scan_en` port, which that stage's report reads at -1,731.2 ps; the
   routed bank and its sign-off do not show it (runs/r38).
-- The top on the bank of runs/r36 was routed with no violation and made
-  final from that route without its ECO, and judged there (runs/r37):
+- The top on the bank of runs/r36, built at `3b982c0`, the last top
+  layout that was finished, was routed with no violation and made final
+  from that route without its ECO, and judged there (runs/r37):
   setup -465.3 ps at SS, hold -76.3 ps at SS and -65.2 ps at FF, 3,580
   pins over the transition limit, port registers up to 77.8 ps from the
   mean clock arrival, and 258.1 ps of clock skew across both levels. Its
